@@ -26,11 +26,19 @@ help:
 # Continuous integration
 CI_OUT := $(BUILD)/ci
 
+# The function checks of each level and the slice flow share no files, so they run side by side.
 ci:
+	$(MAKE) -j3 --output-sync=target ci-slice-function ci-top-function ci-flow
+
+ci-slice-function:
 	@echo "ci: function checks of tbin_slice"
 	signoff run signoff/tbin_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice-function
+
+ci-top-function:
 	@echo "ci: function checks of tbin_top"
 	signoff run signoff/tbin_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function
+
+ci-flow:
 	@echo "ci: tbin_slice through global placement"
 	$(MAKE) slice-ci
 	@echo "ci: floorplan and scan targets"
@@ -42,7 +50,7 @@ ci-early: slice-place top-synth
 	signoff run signoff/tbin_slice.toml --early $(BUILD)/tbin_slice/4_place.odb --out $(CI_OUT)/slice-early
 	signoff run signoff/tbin_top.toml --early $(BUILD)/tbin_top/synth.v --out $(CI_OUT)/top-early
 
-.PHONY: ci ci-early
+.PHONY: ci ci-slice-function ci-top-function ci-flow ci-early
 
 # Whole rebuild and sign-off of every level
 SIGNOFF_OUT := $(BUILD)/signoff

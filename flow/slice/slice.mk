@@ -77,8 +77,8 @@ SLICE_LEFS := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_PLATFORM)/lef/fakeram_256x64.lef
 SLICE_CELL_GDS := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 slice-final: slice-route
-	$(call slice_stage,finish,$(SLICE_BUILD)/6_route.odb flow/slice/finish.tcl flow/common/fill.tcl $(SLICE_COMMON),\
-	  6_final.odb,slow fast)
+	$(call slice_stage,finish,$(SLICE_BUILD)/6_route.odb flow/slice/finish.tcl flow/common/fill.tcl \
+	  $(SLICE_COMMON),6_final.odb,slow fast)
 
 # ECO on the routed database, then GDS
 slice-eco: slice-final

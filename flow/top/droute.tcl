@@ -8,6 +8,7 @@ read_guides $build/5_3_global_route.guide
 # Route in detail
 set_routing_layers -signal M2-M7 -clock M6-M7
 # The router keeps to the layers of set_routing_layers; its own layer options are deprecated (DRT-0509).
-detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+# A report after each iteration shows where the violations stay while the run goes on.
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 
 write_db $build/6_route.odb

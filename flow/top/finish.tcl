@@ -1,7 +1,7 @@
 # Transparency binner top final database
 
 source flow/top/libraries.tcl
-open_top_stage 6_route
+open_top_stage 6_eco
 set build $::env(TOP_BUILD)
 
 # Fill empty sites and connect the fill's supplies

@@ -80,9 +80,16 @@ top-route: top-cts
 	$(call top_stage,droute,$(TOP_BUILD)/5_3_global_route.odb flow/top/droute.tcl,6_route.odb,$(TOP_ROUTE_THREADS),\
 	  $(TOP_ROUTE_CPUS))
 
+# Extraction and ECO on the routed database
+top-eco: top-route
+	$(call top_stage,extract,$(TOP_BUILD)/6_route.odb flow/top/extract.tcl,6_route.spef)
+	$(call top_stage,eco,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef flow/top/eco.tcl flow/common/eco.tcl \
+	  flow/top/constraints.tcl flow/top/route_derating.tcl /opt/signoff/sdc.tcl $(TOP_SDC) $(SLICE_LIBS),6_eco.odb,\
+	  $(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS))
+
 # Final database and GDS
-top-final: top-route
-	$(call top_stage,finish,$(TOP_BUILD)/6_route.odb flow/top/finish.tcl flow/common/port_nets.tcl flow/common/fill.tcl \
+top-final: top-eco
+	$(call top_stage,finish,$(TOP_BUILD)/6_eco.odb flow/top/finish.tcl flow/common/port_nets.tcl flow/common/fill.tcl \
 	  $(wildcard $(SLICE_VIEWS)/tbin_slice.gds),final.odb)
 
 top: top-final
@@ -118,4 +125,4 @@ top-rule-tests: top-place
 	done
 	@echo "top-rule-tests: PASS, every rule script failed its bad input"
 
-.PHONY: top-rule-tests top-synth top-floorplan top-place top-cts top-route top-final top top-ci
+.PHONY: top-rule-tests top-synth top-floorplan top-place top-cts top-route top-eco top-final top top-ci

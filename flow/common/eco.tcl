@@ -1,0 +1,167 @@
+# ECO steps on a routed database
+
+namespace eval eco {}
+
+# Record the master and location of every cell
+proc eco::snapshot {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $before
+}
+
+# Buffer the routed nets whose slew repair left over
+# Repair judges slew on estimated wires, so a long routed net can stay over the limit on its extracted
+# parasitics. Unchanged nets keep their extracted parasitics, so the violators are read from the timer and each
+# gets a buffer halfway between its driver and the load.
+proc eco::slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set lines [split [sta::redirect_string_end] \n]
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco::buffer_slew_violators {buffer_cell} {
+  set slow_pins [eco::slew_violators]
+  puts "eco: [llength $slow_pins] pins over the slew limit after repair"
+  set count 0
+  foreach pin_name $slow_pins {
+    set pin [get_pins $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set from [[$driver getInst] getBBox]
+    set to [[$iterm getInst] getBBox]
+    set x [ord::dbu_to_microns [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4}]]
+    set y [ord::dbu_to_microns [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4}]]
+    incr count
+    insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin_name] -location [list $x $y] \
+      -buffer_name eco_slew_buf_$count -net_name eco_slew_net_$count
+    puts "eco: buffered $pin_name at $x $y"
+  }
+  return $count
+}
+
+# Legalize with only new and resized cells free to move
+proc eco::legalize {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# List every new, resized or moved cell
+proc eco::moved {before} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      lappend moved $inst
+    }
+  }
+  return $moved
+}
+
+# Unroute the nets of the moved cells and of their neighbours
+# A resized or new cell can take the access point of a pin beside it, and the router then stops on that pin
+# (DRT-1231) although its net was not touched.
+proc eco::add_nets {changed_name inst} {
+  upvar $changed_name changed
+  set added 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+      dict set changed [$net getName] $net
+      incr added
+    }
+  }
+  return $added
+}
+
+proc eco::unroute {moved reach_microns} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst $moved {
+    eco::add_nets changed $inst
+  }
+  set reach [ord::microns_to_dbu $reach_microns]
+  set areas {}
+  foreach inst $moved {
+    set box [$inst getBBox]
+    lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set neighbours 0
+  if {[llength $areas]} {
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach area $areas {
+        lassign $area x1 y1 x2 y2
+        if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+        incr neighbours [eco::add_nets changed $inst]
+        break
+      }
+    }
+  }
+  puts "eco: $neighbours nets of neighbouring cells unrouted as well"
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $changed] nets to route again"
+  return [dict size $changed]
+}
+
+# Route the unrouted nets
+# A pin that lost its access point beside a new cell stops the router (DRT-1231) although its net was not
+# touched. That net is unrouted too and the route runs again. The error's text is only its code, so the pin is
+# read from the session's log.
+proc eco::route {drc_report log_file} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    set pin_name ""
+    if {[string match *DRT-1231* $message] && [file exists $log_file]} {
+      set channel [open $log_file]
+      foreach line [split [read $channel] \n] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+      }
+      close $channel
+    }
+    if {$pin_name eq ""} {
+      error $message
+    }
+    set pin_name [string map {\\ ""} $pin_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    puts "eco: $pin_name has no access point, net [$net getName] unrouted, attempt $attempt"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  error "eco: detailed routing still stops after four attempts"
+}

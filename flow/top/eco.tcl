@@ -1,0 +1,51 @@
+# Transparency binner top ECO on the routed database
+
+source flow/top/libraries.tcl
+source flow/common/eco.tcl
+open_top_stage 6_route
+set build $::env(TOP_BUILD)
+
+# Keep repair away from cells without scan twins or with poor pin access
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Read constraints against the built tree
+set ::clock_tree_built 1
+source flow/top/constraints.tcl
+set_propagated_clock [all_clocks]
+
+# Time on the extracted parasitics, read for each corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_route.spef
+}
+
+# Hold slew under the sign-off's limit
+# The kit's Liberty allows more than the 320 ps that sign-off holds every pin to, so repair aims 20 ps lower.
+set_max_transition 300 [current_design]
+
+# Report timing before the ECO
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+
+# Repair slew, setup and hold on the routed design
+# Global routing starts with the layers and derating of the global-routing stage, so the new nets get guides.
+set before [eco::snapshot]
+set_routing_layers -signal M2-M8 -clock M6-M7
+source flow/top/route_derating.tcl
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5
+eco::buffer_slew_violators BUFx4_ASAP7_75t_R
+
+# Legalize the new and resized cells and unroute what they touch
+eco::legalize $before
+eco::unroute [eco::moved $before] 1.5
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+global_connect
+
+# Route the changed nets on the top's signal and clock layers
+set_routing_layers -signal M2-M7 -clock M6-M7
+eco::route $build/eco_drc.rpt $build/logs/eco.log
+
+write_db $build/6_eco.odb
