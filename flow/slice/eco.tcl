@@ -17,7 +17,11 @@ set block [ord::get_db_block]
 port_nets::rename
 
 # Time on the extracted parasitics
-read_spef $build/6_final.spef
+# Read once without a corner, the parasitics left fast-corner hold a few ps away from sign-off's, so each corner
+# reads them.
+foreach corner $corners {
+  read_spef -corner $corner $build/6_final.spef
+}
 
 # Hold slew under the sign-off's limit
 # The kit's Liberty allows more than the 320 ps that sign-off holds every pin to, so repair aims 20 ps lower.
@@ -34,7 +38,45 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+# Hold inside the slice reads a few ps worse in flat timing across the hierarchy than alone, so repair keeps 8 ps.
+repair_timing -hold -hold_margin 8
+
+# Buffer the routed nets whose slew repair left over
+# Repair judges slew on estimated wires, so a long routed net can stay over the limit on its extracted
+# parasitics (slice-eco-1: 445.8 ps at one pin of a 64 um net). The unchanged nets keep their extracted
+# parasitics here, so the violators are read from the timer and each gets a buffer halfway between its
+# driver and the load.
+proc slew_violators {} {
+  set pins {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set lines [split [sta::redirect_string_end] \n]
+  foreach line $lines {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set slow_pins [slew_violators]
+puts "eco: [llength $slow_pins] pins over the slew limit after repair"
+set count 0
+foreach pin_name $slow_pins {
+  set pin [get_pins $pin_name]
+  if {[get_property $pin direction] ne "input"} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set from [[$driver getInst] getBBox]
+  set to [[$iterm getInst] getBBox]
+  set x [ord::dbu_to_microns [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4}]]
+  set y [ord::dbu_to_microns [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4}]]
+  incr count
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin_name] \
+    -location [list $x $y] -buffer_name eco_slew_buf_$count -net_name eco_slew_net_$count
+  puts "eco: buffered $pin_name at $x $y"
+}
 
 # Legalize with only new and resized cells free to move
 set locked {}

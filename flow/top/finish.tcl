@@ -1,7 +1,8 @@
 # Transparency binner top final database
 
 source flow/top/libraries.tcl
-open_top_stage 6_eco
+# The final database comes from the ECO unless TOP_FINISH_FROM names the routed database instead.
+open_top_stage [expr {[info exists ::env(TOP_FINISH_FROM)] ? $::env(TOP_FINISH_FROM) : "6_eco"}]
 set build $::env(TOP_BUILD)
 
 # Fill empty sites and connect the fill's supplies

@@ -5,8 +5,12 @@ TOP_WORK := $(abspath $(TOP_BUILD))/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/tbin_top/base
 TOP_THREADS ?= 4
 TOP_CPUS ?= 8-11
-TOP_ROUTE_THREADS ?= 6
-TOP_ROUTE_CPUS ?= 2-7
+TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_CPUS ?= 0-7
+# Router iterations (64 is the router's own limit) and the database that the final stage starts from (6_eco, or
+# 6_route to skip the ECO)
+TOP_ROUTE_END_ITER ?= 64
+TOP_FINISH_FROM ?= 6_eco
 TOP_PIN := taskset -c $(TOP_CPUS)
 TOP_SOURCES = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 TOP_SDC := flow/sdc/tbin_top_func.sdc flow/sdc/tbin_top_scan.sdc
@@ -29,13 +33,13 @@ TOP_ORFS = env -u MAKEFLAGS -u MAKELEVEL TMPDIR=/tmp $(TOP_PIN) $(MAKE) --no-pri
 # The runner skips a stage whose inputs have the same contents as at its last run.
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_STAGE := tclsh flow/common/stage.tcl
-top_openroad = env TOP_BUILD=$(abspath $(TOP_BUILD)) SLICE_LEF=$(abspath $(SLICE_LEF)) \
+top_openroad = env $(3) TOP_BUILD=$(abspath $(TOP_BUILD)) SLICE_LEF=$(abspath $(SLICE_LEF)) \
   SLICE_LIBS="$(abspath $(SLICE_LIBS))" taskset -c $(or $(2),$(TOP_CPUS)) openroad -threads $(or $(1),$(TOP_THREADS)) \
   -no_init -no_splash -exit
 TOP_OPENROAD = $(call top_openroad)
 top_stage = mkdir -p $(TOP_BUILD)/logs && $(TOP_STAGE) top-$(1) $(TOP_STAMPS)/$(1) \
   -in "$(2) flow/top/libraries.tcl" -out "$(TOP_BUILD)/$(3)" -- \
-  $(call top_openroad,$(4),$(5)) -log $(TOP_BUILD)/logs/$(1).log flow/top/$(1).tcl
+  $(call top_openroad,$(4),$(5),$(6)) -log $(TOP_BUILD)/logs/$(1).log flow/top/$(1).tcl
 
 # Port-only slice for synthesis
 # The stub is cut from the slice RTL, so its ports always match.
@@ -77,8 +81,8 @@ top-cts: top-place
 top-route: top-cts
 	$(call top_stage,groute,$(TOP_BUILD)/5_cts.odb flow/top/groute.tcl flow/top/constraints.tcl /opt/signoff/sdc.tcl \
 	  $(TOP_SDC) $(SLICE_LIBS),5_3_global_route.odb)
-	$(call top_stage,droute,$(TOP_BUILD)/5_3_global_route.odb flow/top/droute.tcl,6_route.odb,$(TOP_ROUTE_THREADS),\
-	  $(TOP_ROUTE_CPUS))
+	$(call top_stage,droute,$(TOP_BUILD)/5_3_global_route.odb flow/top/droute.tcl,6_route.odb,\
+	  $(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS),TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
 
 # Extraction and ECO on the routed database
 top-eco: top-route
@@ -88,9 +92,9 @@ top-eco: top-route
 	  $(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS))
 
 # Final database and GDS
-top-final: top-eco
-	$(call top_stage,finish,$(TOP_BUILD)/6_eco.odb flow/top/finish.tcl flow/common/port_nets.tcl flow/common/fill.tcl \
-	  $(wildcard $(SLICE_VIEWS)/tbin_slice.gds),final.odb)
+top-final: $(if $(filter 6_route,$(TOP_FINISH_FROM)),top-route,top-eco)
+	$(call top_stage,finish,$(TOP_BUILD)/$(TOP_FINISH_FROM).odb flow/top/finish.tcl flow/common/port_nets.tcl \
+	  flow/common/fill.tcl $(wildcard $(SLICE_VIEWS)/tbin_slice.gds),final.odb,,,TOP_FINISH_FROM=$(TOP_FINISH_FROM))
 
 top: top-final
 
