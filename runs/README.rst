@@ -169,9 +169,49 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 21,754 after iteration 0, 5,362 after iteration 1
      - not recorded
      - 0272bac
+   * - top-place-10
+     - tbin_top
+     - probe: wider central fence, density 0.45, heavier derating; stopped in global route
+     - +2.0 after repair at global route
+     - not recorded
+     - -17.0 at global route
+     - 124
+     - not run
+     - not recorded
+     - 0272bac
+   * - top-route-2
+     - tbin_top
+     - clock tree, global route; detailed route stopped after iteration 2
+     - -43.7 at global route
+     - -43.7 at global route
+     - +9.2 at global route
+     - 0
+     - 4,438 after iteration 2
+     - not recorded
+     - 0272bac
+   * - slice-eco-2
+     - tbin_slice
+     - ECO with slew buffering, GDS, views; whole sign-off run: SIGNOFF PASS
+     - +8.4 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 5,877.5 (40,995 cells at synthesis)
+     - ab1413f
+   * - top-route-3
+     - tbin_top
+     - routed with 3 router iterations, final database, GDS; first sign-off run
+     - -30.9 (sign-off, one port)
+     - not recorded
+     - -70.4 (sign-off, 1,026 endpoints)
+     - 0
+     - 4,438 router violations
+     - not recorded
+     - 0272bac
 
 The slice RTL changed between its runs, so each row names the RTL it used. Rows that name a
 working tree ran on RTL between two commits.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run. It is written by
-``signoff run signoff/tbin_slice.toml --record`` (run slice-eco-1) and is not edited by hand.
+``signoff run signoff/tbin_slice.toml --record`` (run slice-eco-2) and is not edited by hand.

@@ -38,6 +38,8 @@ set gds_files [list $slice_gds]
 foreach flavour {R L SL} {
   lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
 }
+# The SRAMs inside the slice have no layout, so their empty cells are allowed, as in the slice's own GDS.
+set ::env(GDS_ALLOW_EMPTY) "fakeram.*"
 exec klayout -zz -rd design_name=tbin_top -rd in_def=$build/final.def -rd in_files=[join $gds_files] \
   -rd seal_file= -rd out_file=$build/final.gds -rd tech_file=$build/klayout.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr

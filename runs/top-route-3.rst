@@ -1,0 +1,44 @@
+top-route-3: the top routed with capped router iterations, final database, GDS and a first sign-off run
+=========================================================================================================
+
+This run took the global route of top-route-2 (same database) through detailed routing with
+the router's iterations capped at ``TOP_ROUTE_END_ITER=2`` (iterations 0, 1 and 2, 8 threads),
+then the final stage straight from the routed database (``TOP_FINISH_FROM=6_route``, no ECO):
+fill, port-net names, ``final.odb``, and the GDS merged with the slice GDS of slice-eco-1. The
+command was ``make top-final TOP_ROUTE_END_ITER=2 TOP_FINISH_FROM=6_route`` on the flow of commit
+f68b5f2, with the finish stage's empty-SRAM setting added after its first try (the GDS merge
+stopped on the SRAM cells inside the slice GDS, which have no layout).
+
+The router's violations were 21,570, 5,535 and 4,438 after iterations 0 to 2, the same figures
+as top-route-2 at 6 threads; it took 1 hour 26 minutes. So the top has a final database and a
+GDS, but its wiring still has 4,438 router violations.
+
+.. image:: pictures/tbin_top_route3.png
+   :width: 600
+
+Sign-off
+--------
+
+``signoff run signoff/tbin_top.toml`` (all checks, drc included) was started on this database;
+the checks that had finished when the results were committed (see the excerpt
+``excerpts/top-route-3_signoff.txt``):
+
+- pass: lock, size, placement, design, grid, corners;
+- fail ``slack``: hold misses at 1,026 of 11,319 endpoints at SS (worst -70.4 ps, from the slice
+  port ``list_data`` into the collect FIFOs), 1,131 at TT and 1,373 at FF; setup -30.9 ps at
+  ``fab_out_valid`` alone (its register, ``u_fabric_pipe/out_valid``, is outside the fabric fence);
+- fail ``electrical``: 202 pins over the 320 ps slew limit at SS (worst 500.5 ps in
+  ``u_distribute``);
+- fail ``parasitics``: the 13 nets of the top's own clock trunk have no parasitics. The trunk's
+  nets carry the same names as their buffers (``clock_tap_0`` and so on), which a Verilog
+  netlist cannot hold;
+- error ``rtl``, ``structure``, ``crossings``, ``equiv``, ``power``, ``ir``: Yosys stops on the
+  written netlist for the same name clash (``clock_tap_0`` is a cell and a signal).
+
+No ECO ran on this route, and the hold misses and slew pins are what the top's ECO stage
+(flow/top/eco.tcl) is for. The name clash comes from the clock-tree stage's trunk buffers and
+needs that stage to name its nets apart, which reruns the top from the tree.
+
+Own checks on this database: the padding report finds 218 padded cells without their free site
+(``padding_final``); the reserved-track script stops with an error on the router's patch
+rectangles (``reserved_tracks_final``), so it measured nothing on the routed top.
