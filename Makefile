@@ -62,6 +62,18 @@ signoff: slice top
 	$(MAKE) top-ci
 	@echo "signoff: the project's own checks"
 	$(MAKE) shift-sim-slice shift-sim-top fourstate own-sim-tests
-	$(MAKE) -k flat-timing hierarchy-skew clock-trunk-layers own-timing-tests
+	$(MAKE) -k flat-timing hierarchy-skew clock-trunk-layers own-timing-tests final-rules
 
-.PHONY: signoff
+# Rule reports on the final databases: padding at both levels and the reserved M7 tracks at the top
+# (the clock-trunk layers are in own_timing.mk). Every report runs, and the target fails if any failed.
+final-rules:
+	@status=0; \
+	for entry in top_padding:$(BUILD)/tbin_slice/6_eco.odb top_padding:$(BUILD)/tbin_top/final.odb \
+	    top_reserved_tracks:$(BUILD)/tbin_top/final.odb; do \
+	  script=$${entry%%:*}; database=$${entry#*:}; \
+	  echo "final-rules: $$script on $$database"; \
+	  DATABASE=$$database openroad -no_init -no_splash -exit scripts/$$script.tcl > $$database.$$script.log 2>&1 || status=1; \
+	  grep -E "FIGURE|: PASS|: FAIL|Error" $$database.$$script.log; \
+	done; exit $$status
+
+.PHONY: signoff final-rules

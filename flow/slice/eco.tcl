@@ -5,6 +5,12 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 read_db $build/6_final.odb
 source flow/slice/libraries.tcl
 source flow/slice/settings.tcl
+
+# Keep the padding of clock gates and wide cells through legalisation
+# Without it, the legalisation after repair let 253 padded cells of the slice (slice-eco-2) and 218 of the top
+# (top-route-3) lose their free site.
+source flow/common/padding.tcl
+padding::apply
 source flow/common/port_nets.tcl
 source flow/common/fill.tcl
 set ::clock_tree_built 1

@@ -4,6 +4,12 @@ set build $::env(SLICE_BUILD)
 read_db $build/5_cts.odb
 source flow/slice/libraries.tcl
 source flow/slice/settings.tcl
+
+# Keep the padding of clock gates and wide cells through legalisation
+# Without it, the legalisation after repair let 253 padded cells of the slice (slice-eco-2) and 218 of the top
+# (top-route-3) lose their free site.
+source flow/common/padding.tcl
+padding::apply
 set ::clock_tree_built 1
 read_sdc flow/sdc/tbin_slice_func.sdc
 read_sdc flow/sdc/tbin_slice_scan_off.sdc

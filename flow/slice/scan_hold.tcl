@@ -5,6 +5,12 @@ read_db $build/5_1_cts.odb
 source flow/slice/libraries.tcl
 source flow/slice/settings.tcl
 
+# Keep the padding of clock gates and wide cells through legalisation
+# Without it, the legalisation after repair let 253 padded cells of the slice (slice-eco-2) and 218 of the top
+# (top-route-3) lose their free site.
+source flow/common/padding.tcl
+padding::apply
+
 # Time the shift mode on the built tree
 # Scan inputs are direct QN to SI connections, so only this mode, with scan_en held high, shows their hold paths.
 set_propagated_clock [all_clocks]

@@ -59,12 +59,12 @@ slice-place: slice-floorplan
 slice-cts: slice-place
 	$(call slice_stage,cts,$(SLICE_BUILD)/4_place.odb flow/slice/cts.tcl flow/common/padding.tcl \
 	  $(SLICE_COMMON) $(SLICE_SDC) flow/sdc/tbin_slice_scan_off.sdc,5_1_cts.odb,slow fast)
-	$(call slice_stage,scan_hold,$(SLICE_BUILD)/5_1_cts.odb flow/slice/scan_hold.tcl $(SLICE_COMMON) \
+	$(call slice_stage,scan_hold,$(SLICE_BUILD)/5_1_cts.odb flow/slice/scan_hold.tcl flow/common/padding.tcl $(SLICE_COMMON) \
 	  flow/sdc/tbin_slice_shift.sdc,5_cts.odb,slow fast)
 
 # Routing
 slice-route: slice-cts
-	$(call slice_stage,groute,$(SLICE_BUILD)/5_cts.odb flow/slice/groute.tcl $(SLICE_COMMON) $(SLICE_SDC) \
+	$(call slice_stage,groute,$(SLICE_BUILD)/5_cts.odb flow/slice/groute.tcl flow/common/padding.tcl $(SLICE_COMMON) $(SLICE_SDC) \
 	  flow/sdc/tbin_slice_scan_off.sdc,6_1_groute.odb,slow fast)
 	$(call slice_stage,droute,$(SLICE_BUILD)/6_1_groute.odb flow/slice/droute.tcl flow/slice/libraries.tcl,6_route.odb,,\
 	  $(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS))
@@ -82,7 +82,7 @@ slice-final: slice-route
 
 # ECO on the routed database, then GDS
 slice-eco: slice-final
-	$(call slice_stage,eco,$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef flow/slice/eco.tcl \
+	$(call slice_stage,eco,$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef flow/slice/eco.tcl flow/common/padding.tcl \
 	  flow/common/port_nets.tcl flow/common/fill.tcl $(SLICE_COMMON) $(SLICE_SDC) flow/sdc/tbin_slice_scan_off.sdc,6_eco.odb,\
 	  slow fast,\
 	  $(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS))

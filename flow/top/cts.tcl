@@ -91,7 +91,9 @@ proc add_clock_buffer {name master x y input_net} {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block $name]
+  # The net takes its own name: a net named like its buffer cannot stand in a Verilog netlist beside it, and
+  # its SPEF nodes read as the buffer's pins.
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output

@@ -79,7 +79,7 @@ top-cts: top-place
 
 # Routing
 top-route: top-cts
-	$(call top_stage,groute,$(TOP_BUILD)/5_cts.odb flow/top/groute.tcl flow/top/constraints.tcl /opt/signoff/sdc.tcl \
+	$(call top_stage,groute,$(TOP_BUILD)/5_cts.odb flow/top/groute.tcl flow/common/padding.tcl flow/top/constraints.tcl /opt/signoff/sdc.tcl \
 	  $(TOP_SDC) $(SLICE_LIBS),5_3_global_route.odb)
 	$(call top_stage,droute,$(TOP_BUILD)/5_3_global_route.odb flow/top/droute.tcl,6_route.odb,\
 	  $(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS),TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
@@ -87,7 +87,7 @@ top-route: top-cts
 # Extraction and ECO on the routed database
 top-eco: top-route
 	$(call top_stage,extract,$(TOP_BUILD)/6_route.odb flow/top/extract.tcl,6_route.spef)
-	$(call top_stage,eco,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef flow/top/eco.tcl flow/common/eco.tcl \
+	$(call top_stage,eco,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef flow/top/eco.tcl flow/common/eco.tcl flow/common/padding.tcl \
 	  flow/top/constraints.tcl flow/top/route_derating.tcl /opt/signoff/sdc.tcl $(TOP_SDC) $(SLICE_LIBS),6_eco.odb,\
 	  $(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS))
 
