@@ -199,6 +199,16 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 0 router violations; DRC and LVS pass
      - 5,877.5 (40,995 cells at synthesis)
      - ab1413f
+   * - top-place-11
+     - tbin_top
+     - probe: wider central fence and density 0.45 on the committed derating; global route
+     - +10.3 after the tree
+     - 0 after the tree
+     - +8.9 after the tree
+     - 0
+     - not run
+     - not recorded
+     - 0272bac
    * - top-route-3
      - tbin_top
      - routed with 3 router iterations, final database, GDS; first sign-off run

@@ -44,8 +44,9 @@ placer's density while the rest of the spine is nearly empty.
      - -17.0 ps, after about an hour of hold repair that added two buffers
 
 The probe stopped in the incremental global route after repair, which fails on congestion
-(``GRT-0116``) because only the first global route allows it. So the thinner placement did cut
-the M2 demand and helped setup, but the extra M2 and M3 derating pushed the spine's M6 over
+(``GRT-0116``) because only the first global route allows it. So the thinner placement helped setup, and
+the lower M2 demand came from the heavier M2 derating (top-place-11, with the committed derating,
+put 476,392 on M2), but the extra M2 and M3 derating pushed the spine's M6 over
 its capacity where the collect FIFOs sit, and hold repair on those detoured wires made no
 progress. Its effect on detailed routing was not measured. A next try would keep the committed
 derating (which routed with no overflow) and take only the wider fence and the lower density.

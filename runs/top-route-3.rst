@@ -39,6 +39,47 @@ No ECO ran on this route, and the hold misses and slew pins are what the top's E
 (flow/top/eco.tcl) is for. The name clash comes from the clock-tree stage's trunk buffers and
 needs that stage to name its nets apart, which reruns the top from the tree.
 
+- fail ``lvs``: 340 shorts, from the unfinished route, and 2,904 n-wells that reach no tap,
+  whose cause has not been read yet;
+- fail ``routing``: the router's violations (687 M2 end-of-line keep-outs, 134 V3 cut spacings,
+  17 cut shorts and the rest);
+- error ``gatesim``: the same netlist name clash;
+- ``drc``, ``mutants``, ``levels`` and the project checks had not finished when the run was
+  stopped at landing, so this run gives no verdict.
+
 Own checks on this database: the padding report finds 218 padded cells without their free site
 (``padding_final``); the reserved-track script stops with an error on the router's patch
 rectangles (``reserved_tracks_final``), so it measured nothing on the routed top.
+
+Flat timing and skew across the hierarchy
+-----------------------------------------
+
+``make flat-timing hierarchy-skew`` on this top and the slice of slice-eco-1 (the one it was built
+on), both extracted (the project's script gives the trunk nets names of their own in its netlist
+and parasitics). The sessions that finished before the results were committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS
+     - hold WNS
+     - across the slice boundary
+   * - func, slow
+     - -30.9 ps (``fab_out_valid`` alone)
+     - -2.1 ps (2 endpoints)
+     - setup +263.0 ps, hold -2.1 ps
+   * - func, fast
+     - not read
+     - +4.5 ps
+     - hold +5.4 ps
+
+``gpu_clk`` skew across the hierarchy, func at slow: 63.4 ps, against the 100 ps limit. The shift
+mode and the fast corner's skew had not finished and were stopped at landing.
+
+Flat timing sees 2 hold misses at slow where sign-off, timing the slices through their Liberty
+views, sees 1,026. The likely cause, not yet shown by a run: in sign-off's netlist the 13 trunk
+nets carry no parasitics (the name clash), so the clock reaches the slices with no trunk wire
+delay, earlier than it does, and every path out of a slice reads that much shorter for hold.
+The clock-tree stage now names those nets apart (commit ef59b47), which reruns the top from
+the tree.
