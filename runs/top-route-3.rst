@@ -23,7 +23,8 @@ Sign-off
 the checks that had finished when the results were committed (see the excerpt
 ``excerpts/top-route-3_signoff.txt``):
 
-- pass: lock, size, placement, design, grid, corners;
+- pass: lock, size, placement, design, grid, corners, macros, exceptions, constrained, sdc,
+  bench, coverage;
 - fail ``slack``: hold misses at 1,026 of 11,319 endpoints at SS (worst -70.4 ps, from the slice
   port ``list_data`` into the collect FIFOs), 1,131 at TT and 1,373 at FF; setup -30.9 ps at
   ``fab_out_valid`` alone (its register, ``u_fabric_pipe/out_valid``, is outside the fabric fence);
