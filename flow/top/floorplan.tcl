@@ -148,11 +148,11 @@ proc fence_unit {name patterns x1 y1 x2 y2} {
 set fabric_width 30.0
 fence_unit fabric_west "u_fabric_pipe/west_*" $outer_channel $spine_low \
   [expr {$outer_channel + $fabric_width}] $spine_high
-fence_unit fabric_east "u_fabric_pipe/east_*" [expr {$die_width - $outer_channel - $fabric_width}] $spine_low \
+fence_unit fabric_east {u_fabric_pipe/east_* u_fabric_pipe/out_valid*} [expr {$die_width - $outer_channel - $fabric_width}] $spine_low \
   [expr {$die_width - $outer_channel}] $spine_high
 
 # Fence the central units under the north port field
-set central_half 110.0
+set central_half 180.0
 fence_unit central {u_front/* u_expand/* u_distribute/* u_collect/* u_events/* u_registers/* u_apb/*} \
   [expr {$die_width / 2 - $central_half}] $spine_low [expr {$die_width / 2 + $central_half}] $spine_high
 

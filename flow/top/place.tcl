@@ -31,7 +31,7 @@ padding::apply
 # Place globally
 # Timing-driven placement diverged inside the fences (GPL-0307) in two of three runs, so timing is repaired after
 # global placement instead.
-global_placement -density 0.6
+global_placement -density 0.45
 
 # Release the fences
 # The legalizer crashes on padded cells inside a group, so the fences guide global placement only and the
