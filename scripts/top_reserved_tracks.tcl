@@ -30,8 +30,16 @@ proc via_ranges {via x} {
 }
 
 # Find the M7 extents of a routed wire, segments, vias and patches
+# The decoder's getRect cannot return its values to Tcl, so the patch offsets are read from the wire's raw entries,
+# where a patch is the opcode 14 followed by its four offsets, in decoding order.
 proc m7_wire_ranges {wire} {
   set ranges {}
+  set patches {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend patches [list [$wire getData $index] [$wire getData [expr {$index + 2}]]]
+    }
+  }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set layer NULL
@@ -60,9 +68,12 @@ proc m7_wire_ranges {wire} {
         lappend ranges {*}[via_ranges $via [lindex $previous 0]]
       }
       set layer [expr {[$layer getName] eq [[$via getBottomLayer] getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
-    } elseif {$opcode == $odb::dbWireDecoder_RECT && [llength $previous] && [$layer getName] eq "M7"} {
-      set rect [$decoder getRect]
-      lappend ranges [list [expr {[lindex $previous 0] + [$rect xMin]}] [expr {[lindex $previous 0] + [$rect xMax]}]]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      set patches [lassign $patches patch]
+      if {[llength $previous] && [$layer getName] eq "M7"} {
+        lassign $patch left right
+        lappend ranges [list [expr {[lindex $previous 0] + $left}] [expr {[lindex $previous 0] + $right}]]
+      }
     }
   }
   return $ranges

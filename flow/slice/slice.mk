@@ -82,7 +82,7 @@ slice-final: slice-route
 
 # ECO on the routed database, then GDS
 slice-eco: slice-final
-	$(call slice_stage,eco,$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef flow/slice/eco.tcl flow/common/padding.tcl \
+	$(call slice_stage,eco,$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef flow/slice/eco.tcl flow/common/eco.tcl flow/common/padding.tcl \
 	  flow/common/port_nets.tcl flow/common/fill.tcl $(SLICE_COMMON) $(SLICE_SDC) flow/sdc/tbin_slice_scan_off.sdc,6_eco.odb,\
 	  slow fast,\
 	  $(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS))

@@ -5,8 +5,6 @@ source flow/common/eco.tcl
 open_top_stage 6_route
 
 # Keep the padding of clock gates and wide cells through legalisation
-# Without it, the legalisation after repair let 253 padded cells of the slice (slice-eco-2) and 218 of the top
-# (top-route-3) lose their free site.
 source flow/common/padding.tcl
 padding::apply
 set build $::env(TOP_BUILD)
