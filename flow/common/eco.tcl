@@ -136,10 +136,10 @@ proc eco::unroute {moved reach_microns} {
 # A pin that lost its access point beside a new cell stops the router (DRT-1231) although its net was not
 # touched. That net is unrouted too and the route runs again. The error's text is only its code, so the pin is
 # read from the session's log.
-proc eco::route {drc_report log_file} {
+proc eco::route {drc_report log_file {end_iter 64}} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1} message]} {
       return
     }
     set pin_name ""

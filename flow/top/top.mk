@@ -89,7 +89,7 @@ top-eco: top-route
 	$(call top_stage,extract,$(TOP_BUILD)/6_route.odb flow/top/extract.tcl,6_route.spef)
 	$(call top_stage,eco,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef flow/top/eco.tcl flow/common/eco.tcl flow/common/padding.tcl \
 	  flow/top/constraints.tcl flow/top/route_derating.tcl /opt/signoff/sdc.tcl $(TOP_SDC) $(SLICE_LIBS),6_eco.odb,\
-	  $(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS))
+	  $(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS),TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
 
 # Final database and GDS
 top-final: $(if $(filter 6_route,$(TOP_FINISH_FROM)),top-route,top-eco)
