@@ -3,12 +3,14 @@ design = "designs/tbin_top.json"
 patience = 4
 
 [vars]
+top_build = "build/tbin_top"
 slice_views = "build/tbin_slice/views"
+slice_report = "build/signoff/tbin_slice/report.json"
 
 [files]
-synth = "build/tbin_top/synth.v"
-odb = "build/tbin_top/final.odb"
-gds = "build/tbin_top/final.gds"
+synth = "$top_build/synth.v"
+odb = "$top_build/final.odb"
+gds = "$top_build/final.gds"
 
 # Crossings are bounded by one gpu_clk period at most
 [timing]
@@ -67,6 +69,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "tbin_slice"
 lef = "$slice_views/tbin_slice.lef"
 gds = "$slice_views/tbin_slice.gds"
+report = "$slice_report"
 lib = { slow = "$slice_views/tbin_slice_slow.lib", typical = "$slice_views/tbin_slice_typical.lib", fast = "$slice_views/tbin_slice_fast.lib" }
 
 [[mode]]
