@@ -7,9 +7,10 @@ TOP_THREADS ?= 4
 TOP_CPUS ?= 8-11
 TOP_ROUTE_THREADS ?= 8
 TOP_ROUTE_CPUS ?= 0-7
-# Router iterations (64 is the router's own limit) and the database that the final stage starts from (6_eco, or
-# 6_route to skip the ECO)
+# Router iterations of the detailed route and of the ECO (64 is the router's own limit), and the database that the
+# final stage starts from (6_eco, or 6_route to skip the ECO)
 TOP_ROUTE_END_ITER ?= 64
+TOP_ECO_END_ITER ?= $(TOP_ROUTE_END_ITER)
 TOP_FINISH_FROM ?= 6_eco
 TOP_PIN := taskset -c $(TOP_CPUS)
 TOP_SOURCES = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
@@ -89,7 +90,7 @@ top-eco: top-route
 	$(call top_stage,extract,$(TOP_BUILD)/6_route.odb flow/top/extract.tcl,6_route.spef)
 	$(call top_stage,eco,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef flow/top/eco.tcl flow/common/eco.tcl flow/common/padding.tcl \
 	  flow/top/constraints.tcl flow/top/route_derating.tcl /opt/signoff/sdc.tcl $(TOP_SDC) $(SLICE_LIBS),6_eco.odb,\
-	  $(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS),TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
+	  $(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS),TOP_ROUTE_END_ITER=$(TOP_ECO_END_ITER))
 
 # Final database and GDS
 top-final: $(if $(filter 6_route,$(TOP_FINISH_FROM)),top-route,top-eco)
