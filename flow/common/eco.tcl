@@ -134,21 +134,20 @@ proc eco::unroute {moved reach_microns} {
 
 # Route the unrouted nets
 # A pin that lost its access point beside a new cell stops the router (DRT-1231) although its net was not
-# touched. That net is unrouted too and the route runs again. The error's text is only its code, so the pin is
-# read from the session's log.
-proc eco::route {drc_report log_file {end_iter 64}} {
+# touched. That net is unrouted too and the route runs again. The error's text is only its code, and the session
+# log is written in blocks, so the router's output is copied into a string to find the pin.
+proc eco::route {drc_report {end_iter 64}} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
     set pin_name ""
-    if {[string match *DRT-1231* $message] && [file exists $log_file]} {
-      set channel [open $log_file]
-      foreach line [split [read $channel] \n] {
-        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-      }
-      close $channel
+    if {[string match *DRT-1231* $message]} {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name
     }
     if {$pin_name eq ""} {
       error $message

@@ -49,7 +49,7 @@ global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
 # Route the changed nets
 set_routing_layers -signal M2-M6 -clock M5-M6
-eco::route $build/eco_drc.rpt $build/logs/eco.log
+eco::route $build/eco_drc.rpt
 
 # Fill again and connect supplies
 fill::place

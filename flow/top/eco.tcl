@@ -53,6 +53,6 @@ global_connect
 # would otherwise spend every iteration on them here.
 set_routing_layers -signal M2-M7 -clock M6-M7
 set end_iter [expr {[info exists ::env(TOP_ROUTE_END_ITER)] ? $::env(TOP_ROUTE_END_ITER) : 64}]
-eco::route $build/eco_drc.rpt $build/logs/eco.log $end_iter
+eco::route $build/eco_drc.rpt $end_iter
 
 write_db $build/6_eco.odb
