@@ -219,6 +219,16 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 4,438 router violations
      - not recorded
      - 0272bac
+   * - top-route-4
+     - tbin_top
+     - wider central fence, slice-eco-2 views; detailed route stopped after iteration 26
+     - +63.5 at global route
+     - 0 at global route
+     - +5.2 at global route
+     - 0
+     - 106 after iteration 26, all at the fabric pins
+     - not recorded
+     - 0272bac
 
 The slice RTL changed between its runs, so each row names the RTL it used. Rows that name a
 working tree ran on RTL between two commits.

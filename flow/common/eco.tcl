@@ -152,9 +152,16 @@ proc eco::route {drc_report {end_iter 64}} {
     if {$pin_name eq ""} {
       error $message
     }
-    set pin_name [string map {\\ ""} $pin_name]
+    # The router prints the cell name with its brackets escaped, as the database may also hold it.
     set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: $pin_name stops the router, and its cell is not in the database"
+    }
     set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
     puts "eco: $pin_name has no access point, net [$net getName] unrouted, attempt $attempt"
     set wire [$net getWire]
