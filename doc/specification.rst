@@ -894,7 +894,8 @@ Pin edges
    * - West
      - ``fab_in_valid``, ``fab_in_data``, ``fab_clk``, ``fab_rst_n``
      - 515
-     - M4 and M6 alternately, every second track, within the spine's height.
+     - M4 and M6 alternately, every second track, within the spine's height and clear of the
+       spine's M6 power straps.
    * - East
      - ``fab_out_valid``, ``fab_out_data``
      - 513
@@ -906,8 +907,10 @@ Pin edges
        under the centre.
 
 Every second unreserved M7 track is a mean pitch of 2 x 0.064 x 4/3 = 0.171 um, so the 315 north
-pins need 53.8 um. On the west edge, every second track of M4 and M6 within the spine offers
-523 + 392 = 915 places for 515 pins. The north signals reach the spine on M7 over the north row,
+pins need 53.8 um. On the side edges, the pins keep off the ten VSS and VDD pairs of M6 straps
+that cross the spine every 5.4 um, each left out over 0.928 um (the pair and two M6 pitches on
+either side), because a pin on a strap can never be routed. Every second track of M4 and M6 in
+the remaining 40.9 um offers 426 + 320 = 746 places for 515 pins. The north signals reach the spine on M7 over the north row,
 which routes only up to M6.
 
 Layers and reserved tracks

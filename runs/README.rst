@@ -219,6 +219,16 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 4,438 router violations
      - not recorded
      - 0272bac
+   * - slice-route-7
+     - tbin_slice
+     - routed again from the clock tree with the padding kept; finish
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router violations
+     - not recorded
+     - ab1413f
    * - top-route-4
      - tbin_top
      - wider central fence, slice-eco-2 views; detailed route stopped after iteration 26
