@@ -239,6 +239,16 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 106 after iteration 26, all at the fabric pins
      - not recorded
      - 0272bac
+   * - top-route-5
+     - tbin_top
+     - as top-route-4 with the fabric pins off the M6 straps; detailed route stopped in iteration 1
+     - +69.1 at global route
+     - 0 at global route
+     - +8.1 at global route
+     - 0
+     - 19,066 after iteration 0
+     - not recorded
+     - 0272bac
 
 The slice RTL changed between its runs, so each row names the RTL it used. Rows that name a
 working tree ran on RTL between two commits.

@@ -27,3 +27,10 @@ next run, top-route-5, routes with it.
 
 No final database came from this run, so it has no sign-off. The iteration reports are the
 router's own ``route_drc.rpt-N.rpt`` files.
+
+top-route-5, the same with the pins kept off the straps (commit 0198c4a), reached: setup WNS
++48.1 ps and hold WNS +8.0 ps after the tree, no overflow and setup +69.1 ps, hold +8.1 ps at
+global route, and 19,066 router violations after iteration 0. Its detailed route was stopped
+during iteration 1 to free the cores for the sign-off run when these results were committed, so
+whether the fabric pins route clean is still open. Its global-route database stands for the next
+run of the detailed-routing stage.
