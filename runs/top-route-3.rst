@@ -84,3 +84,23 @@ nets carry no parasitics (the name clash), so the clock reaches the slices with 
 delay, earlier than it does, and every path out of a slice reads that much shorter for hold.
 The clock-tree stage now names those nets apart (commit ef59b47), which reruns the top from
 the tree.
+
+Second sign-off run
+-------------------
+
+A second whole run on this database, with the slice views and sign-off report of slice-eco-1 that
+it was built on (``signoff run signoff/tbin_top.toml -D top_build=... -D slice_views=...
+-D slice_report=...``), was stopped at landing after 66 minutes, with drc at 169 of its 343
+windows and mutants unfinished. It repeated the first run's results and added two
+(``excerpts/top-route-3_signoff-2.txt``):
+
+- fail ``clocks``: clock slew 62.63 ps at TT (limit 60 ps) at the clock pin of
+  ``u_fabric_pipe/out_valid``, the register outside the fabric fence, in both modes;
+- pass ``bench``, ``macros`` and ``coverage``; ``rtl``, ``structure``, ``crossings``,
+  ``equiv``, ``power`` and ``ir`` stop on the written netlist as before.
+
+The lvs check's 2,904 n-wells without a tap all lie inside the slices (the listed places repeat
+at the same point of slices 2 and 3). A KLayout merge of the NWELL layer of the slice GDS gives
+372 wells a slice, 2,976 in eight, and the slice's own run on the same GDS reads 0, so the top's
+check most likely counts the slices' wells without seeing their taps. This is not confirmed, and
+no ``tool:`` row is written for it yet.
