@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline fixed at RTL freeze: 137.970 x 114.210 um, 50% utilization at start
+[[goal]]
+figure = "die_area_um2"
+max = 15758

@@ -95,3 +95,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_inserts_per_cycle"
 min = 4.0
+
+# Outline fixed at RTL freeze: 586.980 x 287.280 um (2.04:1), two rows of four slices around the spine
+[[goal]]
+figure = "die_area_um2"
+max = 168628

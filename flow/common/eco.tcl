@@ -80,53 +80,6 @@ proc eco::moved {before} {
   return $moved
 }
 
-# Unroute the nets of the moved cells and of their neighbours
-# A resized or new cell can take the access point of a pin beside it, and the router then stops on that pin
-# (DRT-1231) although its net was not touched.
-proc eco::add_nets {changed_name inst} {
-  upvar $changed_name changed
-  set added 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
-      dict set changed [$net getName] $net
-      incr added
-    }
-  }
-  return $added
-}
-
-proc eco::unroute {moved reach_microns} {
-  set block [ord::get_db_block]
-  set changed [dict create]
-  foreach inst $moved {
-    eco::add_nets changed $inst
-  }
-  set reach [ord::microns_to_dbu $reach_microns]
-  set areas {}
-  foreach inst $moved {
-    set box [$inst getBBox]
-    lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-  set neighbours 0
-  if {[llength $areas]} {
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      foreach area $areas {
-        lassign $area x1 y1 x2 y2
-        if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
-        incr neighbours [eco::add_nets changed $inst]
-        break
-      }
-    }
-  }
-  puts "eco: $neighbours nets of neighbouring cells unrouted as well"
-  eco::destroy_wires [dict values $changed]
-  puts "eco: [dict size $changed] nets to route again"
-  return [dict size $changed]
-}
-
 # Unroute every signal net
 proc eco::unroute_all {} {
   set nets {}
@@ -161,6 +114,7 @@ proc eco::route {drc_report {end_iter 64}} {
     set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
+      eco::check_route $drc_report
       return
     }
     set pin_name ""
@@ -185,4 +139,20 @@ proc eco::route {drc_report {end_iter 64}} {
     eco::destroy_wires [list $net]
   }
   error "eco: detailed routing still stops after four attempts"
+}
+
+# Stop unless the router left no violation
+# The router ends at its iteration limit with violations still listed in its report, and a database written then
+# would only be caught at sign-off.
+proc eco::check_route {drc_report} {
+  if {![file exists $drc_report]} {
+    error "eco: the router wrote no violation report ($drc_report)"
+  }
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  if {$violations > 0} {
+    error "eco: the router left $violations violations (see $drc_report)"
+  }
+  puts "eco: the router left no violation"
 }

@@ -42,9 +42,12 @@ repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
 eco::buffer_slew_violators BUFx4_ASAP7_75t_R
 
-# Legalize the new and resized cells and unroute what they touch
+# Legalize the new and resized cells and unroute every net
+# Routed again only around the repairs, the top's router stopped on a pin without access point in its third
+# iteration (top-route-6) and started again from the beginning, as the slice's had.
 eco::legalize $before
-eco::unroute [eco::moved $before] 1.5
+puts "eco: [llength [eco::moved $before]] cells new, resized or moved"
+eco::unroute_all
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 global_connect
 

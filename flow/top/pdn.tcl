@@ -82,7 +82,9 @@ add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -spacing $m6_strap_spa
 # Add M7 straps between reserved tracks
 # Each strap is one track wide on the middle one of the three kept tracks. A wider M7 shape needs 0.072 um of
 # spacing and would close the reserved tracks beside it. Both pitches are multiples of the four-track period.
-add_pdn_stripe -grid top -layer M7 -width 0.032 -pitch 5.12 -spacing [expr {2.56 - 0.032}] -offset 0.080
+# The straps run to the die edge. Ended at the lower edge of the south M8 strap, they left the first V7 cut 4 nm of
+# M7 enclosure (V7.M7.EN.1 at 10 places in top-route-6).
+add_pdn_stripe -grid top -layer M7 -width 0.032 -pitch 5.12 -spacing [expr {2.56 - 0.032}] -offset 0.080 -extend_to_boundary
 
 # Add the mesh
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $m8_pitch -spacing [expr {$m8_pitch / 2 - 1.6}] -offset 1.0
