@@ -27,24 +27,28 @@ help:
 CI_OUT := $(BUILD)/ci
 
 # The function checks of each level and the slice flow share no files, so they run side by side.
+# Each part prints its own time, and the whole run its total.
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+ci_part = start=$$(date +%s); $(2); status=$$?; echo "ci: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status
+
 ci:
-	$(MAKE) -j3 --output-sync=target ci-slice-function ci-top-function ci-flow
+	@$(call ci_part,the whole run,$(MAKE) -j3 --output-sync=target ci-slice-function ci-top-function ci-flow)
 
 ci-slice-function:
 	@echo "ci: function checks of tbin_slice"
-	signoff run signoff/tbin_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice-function
+	@$(call ci_part,function checks of tbin_slice,signoff run signoff/tbin_slice.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/slice-function)
 
 ci-top-function:
 	@echo "ci: function checks of tbin_top"
-	signoff run signoff/tbin_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function
+	@$(call ci_part,function checks of tbin_top,signoff run signoff/tbin_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/top-function)
 
 ci-flow:
 	@echo "ci: tbin_slice through global placement"
-	$(MAKE) slice-ci
+	@$(call ci_part,tbin_slice through global placement,$(MAKE) slice-ci)
 	@echo "ci: floorplan and scan targets"
-	$(MAKE) slice-floorplan-targets slice-floorplan-tests
+	@$(call ci_part,floorplan and scan targets,$(MAKE) slice-floorplan-targets slice-floorplan-tests)
 	@echo "ci: early sign-off of both levels"
-	$(MAKE) ci-early
+	@$(call ci_part,early sign-off of both levels,$(MAKE) ci-early)
 
 ci-early: slice-place top-synth
 	signoff run signoff/tbin_slice.toml --early $(BUILD)/tbin_slice/4_place.odb --out $(CI_OUT)/slice-early
