@@ -23,7 +23,9 @@ set_routing_layers -signal M2-M6 -clock M5-M6
 # half while M4 to M6 stayed under a quarter, so the lower layers are given less room here.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M6 0.15
+set_global_routing_layer_adjustment M4-M5 0.15
+# Leave M6 underated, since derating it took the last track of the rows beside the straps from the clock trunk.
+set_global_routing_layer_adjustment M6 0
 global_route -congestion_report_file $build/route_congestion.rpt -verbose
 
 # Repair timing on global routes
