@@ -242,10 +242,10 @@ covers it, and whether the fault is closed. Where no run covers a case, the row 
      - The whole-block cell count was given only as the plan of 195,000. At 34,525 cells per slice
        and 16,100 in the top, the block needs 8 x 34,525 + 16,100, about 292,000.
      - Minor
-     - The Specification, sections Cell count and Sizes, states the total and its miss. The
-       write-back queue adds about 14% per slice (estimate), to be replaced by the next
-       synthesis.
-     - Synthesis of runs slice-place-5 and top-place-8.
+     - The Specification, sections Cell count and Sizes, states the measured total (344,232 at
+       synthesis, 379,965 placed) and the causes of the miss.
+     - Synthesis of runs slice-route-8 and top-route-6, placed counts of slice-eco-4 and
+       top-route-6.
      - Open, plan missed
 
 Second review of the plan

@@ -687,18 +687,38 @@ The architecture plans about 23,000 cells per slice and 195,000 for the whole bl
 and each has several read and write ports. Each further pair of buffers adds only about 2,000 to
 2,300 cells.
 
-A later RTL with a reworked hit path synthesizes to 34,525 cells per slice (run slice-place-5),
-still 1.50 times the plan. The top's own logic synthesizes to 16,100 cells (run top-place-8)
-against the plan's 11,000, over half of them in ``tbin_collect``. The whole block therefore needs
-8 x 34,525 + 16,100 = 292,300 cells, about 292,000 against the plan's 195,000. The size plan is
-missed, and the block is about 1.5 times the plan.
+The frozen RTL at ``OPEN_BUFFERS`` = 2 gives the counts below. Placed counts are logic cells
+after the ECO, with buffers and clock-tree cells and without taps, decap and fill.
 
-The write-back queue, the cut request register and the cut engine's own read port came after run
-slice-place-5. An unbuffered mapping of that RTL outside the flow gives about 14% more cells per
-slice (about 550 more flops). The figure from the next synthesis in the flow is to be filled in
-from that run.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
 
-.. run figure: cells per slice and for the whole block from the next slice synthesis
+   * - Level
+     - Synthesis
+     - Placed and routed
+     - Plan
+   * - Slice
+     - 41,000 (slice-route-8)
+     - 43,918 (slice-eco-4)
+     - 23,000
+   * - Top's own logic
+     - 16,232 (top-route-6)
+     - 28,621 (top-route-6)
+     - 11,000
+   * - Whole block
+     - 344,232
+     - 379,965
+     - 195,000
+
+The block is therefore about 1.8 times the plan at synthesis and 1.9 times as placed. The slice
+misses because the bucket manager keeps the chunk table of 128 entries and the state of 64 tiles
+in flops, each with several read and write ports, and because the write-back queue, the cut
+request register and the cut engine's own read port came after the plan. The top's own logic
+grows by about 12,400 cells from synthesis to routing, mostly repeaters on the wires that run
+along the 587 um spine and across it to the slice pins, and hold buffers. The slice also places
+2,118 taps and the top 2,520. The size is not padded or cut to meet the plan.
+
 
 Floorplan
 =========
@@ -1157,11 +1177,12 @@ Sizes
      - 1
      - cut requests waiting for the cut engine
    * - Cells per slice
-     - 34,525
-     - Synthesis of run slice-place-5, before the write-back queue. Plan 23,000, missed.
+     - 41,000
+     - Synthesis of run slice-route-8; 43,918 placed in slice-eco-4. Plan 23,000, missed.
    * - Cells of the top's own logic, whole block
-     - 16,100, about 292,000
-     - Synthesis of run top-place-8, and 8 x 34,525 + 16,100. Plan 11,000 and 195,000, missed.
+     - 16,232, 344,232
+     - Synthesis of run top-route-6, and 8 x 41,000 + 16,232; 379,965 placed. Plan 11,000 and
+       195,000, missed.
    * - Slice outline
      - 137.970 x 114.210 um
      - fixed at RTL freeze
