@@ -22,10 +22,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/6_route.spef
 }
 
-# Hold slew under the sign-off's limit
-# The kit's Liberty allows more than the 320 ps that sign-off holds every pin to, so repair aims 20 ps lower.
-set_max_transition 300 [current_design]
-
 # Report timing before the ECO
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

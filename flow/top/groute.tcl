@@ -33,8 +33,11 @@ set_global_routing_layer_adjustment M3-M7 0.15
 set_global_routing_layer_adjustment M8 1.0
 global_route -congestion_report_file $build/route_congestion.rpt -verbose -allow_congestion -congestion_iterations 10
 
-# Repair timing on global routes
+# Repair slew and timing on global routes
+# Routes longer than the placement's estimates, across the spine to the slice pins, pushed nets over the slew limit
+# that nothing repaired before the ECO.
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 10
 detailed_placement

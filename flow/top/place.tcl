@@ -9,17 +9,7 @@ set build $::env(TOP_BUILD)
 # Keep repair away from cells without scan twins or with poor pin access
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-read_sdc flow/sdc/tbin_top_func.sdc
-read_sdc flow/sdc/tbin_top_scan.sdc
-
-# Free the scan enable
-# Repair leaves a net under case analysis unbuffered, and scan_en reaches every scan flop and clock gate.
-unset_case_analysis [get_ports scan_en]
-# scan_en changes only while every clock runs at 10 ns, where sign-off's shift mode times its setup, so the
-# flow keeps only its hold check.
-set_false_path -setup -from [get_ports scan_en]
-# With the enable free, scan-in pins would be timed at functional rates, which shift never runs at.
-set_false_path -setup -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SI"]
+source flow/top/constraints.tcl
 
 # Estimate wires on the top's layers
 set_routing_layers -signal M2-M7 -clock M4-M7

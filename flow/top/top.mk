@@ -75,7 +75,7 @@ top-floorplan: top-synth
 
 # Placement
 top-place: top-floorplan
-	$(call top_stage,place,$(TOP_BUILD)/3_scan.odb flow/top/place.tcl flow/common/scan.tcl flow/common/padding.tcl \
+	$(call top_stage,place,$(TOP_BUILD)/3_scan.odb flow/top/place.tcl flow/top/constraints.tcl flow/common/scan.tcl flow/common/padding.tcl \
 	  $(TOP_SDC) $(SLICE_LIBS),4_place.odb)
 
 # Clock tree
