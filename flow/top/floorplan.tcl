@@ -103,7 +103,10 @@ foreach row [$block getRows] {
 }
 
 # Cut rows and insert taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+# The top places the slice's tap master. Its layout check found every n-well inside the slices without a tap
+# (2,904 in top-route-6) where the top placed another master, while the slice's own check on the same layout
+# found none.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.0 -halo_width_y 0.54
 
 # Group units into a fence
