@@ -1,4 +1,4 @@
-# Scan shift and four-state reset simulations
+# Scan shift and four-state reset simulations, and the top grid's drop
 
 SHELL := /bin/bash
 BUILD ?= build
@@ -79,4 +79,38 @@ own-sim-tests:
 	@echo "own-sim-tests: caught, list_valid is unknown after reset"
 	@echo "own-sim-tests: PASS, both scripts failed every bad input"
 
-.PHONY: shift-sim-slice shift-sim-top fourstate own-sim-tests
+# Top grid drop with each slice's current drawn along its supply pins
+# Sign-off's ir check draws a whole slice's current at the middle of its pins, so its figure carries the slice's
+# own M6 pins as well. This measures the top's share alone, fed at the bumps with sign-off's power figures.
+TOP_GRID_BUILD := $(BUILD)/top_grid_drop
+TOP_GRID_CPUS ?= 0
+TOP_GRID_DATABASE ?= $(BUILD)/tbin_top/final.odb
+TOP_GRID_POWER ?= $(BUILD)/signoff/tbin_top/power/instances.tsv
+TOP_GRID_SLICE_REPORT ?= $(BUILD)/signoff/tbin_slice/report.json
+TOP_GRID_RUN = BUMPS=signoff/tbin_top_bumps.toml LIMITS=signoff/tbin_top.limits.toml POWER=$(TOP_GRID_POWER) \
+  SLICE_REPORT=$(TOP_GRID_SLICE_REPORT) taskset -c $(TOP_GRID_CPUS) openroad -threads 1 -no_init -no_splash -exit
+
+top-grid-drop:
+	@mkdir -p $(TOP_GRID_BUILD)
+	DATABASE=$(TOP_GRID_DATABASE) WORK=$(TOP_GRID_BUILD)/final $(TOP_GRID_RUN) scripts/top_grid_drop.tcl 2>&1 | \
+	  tee $(TOP_GRID_BUILD)/top_grid_drop.log; exit $${PIPESTATUS[0]}
+
+# Run it on a grid without M8 straps over slice 2
+# The intact grid already misses the limit, so each rail must also be worst on the damaged slice.
+top-grid-drop-test:
+	@mkdir -p $(TOP_GRID_BUILD)/tests
+	DATABASE=$(TOP_GRID_DATABASE) OUTPUT=$(TOP_GRID_BUILD)/tests/missing_m8.odb \
+	  taskset -c $(TOP_GRID_CPUS) openroad -threads 1 -no_init -no_splash -exit tests/cases/top_grid_drop/missing_m8.tcl
+	@DATABASE=$(TOP_GRID_BUILD)/tests/missing_m8.odb WORK=$(TOP_GRID_BUILD)/tests/missing_m8 $(TOP_GRID_RUN) \
+	  scripts/top_grid_drop.tcl > $(TOP_GRID_BUILD)/tests/missing_m8.log 2>&1; \
+	status=$$?; grep -E "FIGURE|FAIL|PASS" $(TOP_GRID_BUILD)/tests/missing_m8.log; \
+	if [ $$status -eq 0 ]; then echo "top-grid-drop-test: FAIL, the script passed a grid without M8 over slice 2"; exit 1; fi
+	@grep -qE "top_grid_drop: (VDD|VSS) FAIL, .* over the top's" $(TOP_GRID_BUILD)/tests/missing_m8.log || \
+	  { echo "top-grid-drop-test: FAIL, the script stopped without judging the drop"; exit 1; }
+	@for rail in VDD VSS; do \
+	  grep -qE "top_grid_drop: $$rail worst on the slice pins, .* g_slice\[2\]" $(TOP_GRID_BUILD)/tests/missing_m8.log || \
+	    { echo "top-grid-drop-test: FAIL, the worst $$rail node is not on slice 2"; exit 1; }; \
+	done
+	@echo "top-grid-drop-test: caught, both rails are worst on slice 2 without its M8"
+
+.PHONY: shift-sim-slice shift-sim-top fourstate own-sim-tests top-grid-drop top-grid-drop-test
