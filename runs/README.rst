@@ -309,6 +309,16 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 0 router violations
      - not recorded
      - 0272bac
+   * - top-trunk-probe-1
+     - tbin_top
+     - probe: global route of top-route-7's tree with other M6 strap spacing, derating and options
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - 0272bac
 
 The slice RTL changed between its runs, so each row names the RTL it used. Rows that name a
 working tree ran on RTL between two commits.

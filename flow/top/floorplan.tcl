@@ -188,16 +188,17 @@ set_io_pin_constraint -group -order -pin_names $scan -region [edge_span bottom [
 
 # Keep the fabric pins off the M6 power straps
 # The pins are placed before the power grid exists, so the pin placer does not see the spine's M6 straps. Each
-# VSS and VDD pair of the power grid stage is left out of both side edges, with two M6 pitches to spare, since
-# the limit applies to a pin's centre and wide M6 needs 0.072 um of spacing.
+# strap of the power grid stage is left out of both side edges, with two M6 pitches to spare, since the limit
+# applies to a pin's centre and wide M6 needs 0.072 um of spacing.
 source [file dirname [info script]]/spine_straps.tcl
-set band_low [expr {-$m6_strap_width / 2 - 0.128}]
-set band_high [expr {$m6_strap_spacing + $m6_strap_width + $m6_strap_width / 2 + 0.128}]
+set band [expr {$m6_strap_width / 2 + 0.128}]
 set excluded {}
 for {set centre $m6_strap_offset} {$centre < $die_height} {set centre [expr {$centre + $m6_strap_pitch}]} {
-  if {$centre + $band_high < $spine_low || $centre + $band_low > $spine_high} continue
-  foreach edge {left right} {
-    lappend excluded -exclude [edge_span $edge [expr {$centre + $band_low}] [expr {$centre + $band_high}]]
+  foreach strap [list $centre [expr {$centre + $m6_strap_width + $m6_strap_spacing}]] {
+    if {$strap + $band < $spine_low || $strap - $band > $spine_high} continue
+    foreach edge {left right} {
+      lappend excluded -exclude [edge_span $edge [expr {$strap - $band}] [expr {$strap + $band}]]
+    }
   }
 }
 puts "floorplan: [expr {[llength $excluded] / 4}] M6 strap bands left out of the side edges"

@@ -19,8 +19,8 @@ source flow/top/constraints.tcl
 set_propagated_clock [all_clocks]
 
 # Route signals on M2 to M7 and clocks on M6 and M7
-# Clock nets keep to the trunk layers, so their only lower wires are the via stacks of pin access. The router
-# takes M7 capacity from the track grid, which already leaves out every reserved track.
+# Clock nets get the trunk layers. The router takes M7 capacity from the track grid, which already leaves out
+# every reserved track.
 # The global router gives no M7 capacity over a block whose obstructions reach M6 when M7 is its top layer, so
 # every net to the north and south ports piled up on the blocked M3 and M5 over the slices. M8 is therefore in
 # its layer range with all of its capacity taken away, and detailed routing is held to M7 below.
@@ -31,7 +31,11 @@ set_routing_layers -signal M2-M8 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3-M7 0.15
 set_global_routing_layer_adjustment M8 1.0
-global_route -congestion_report_file $build/route_congestion.rpt -verbose -allow_congestion -congestion_iterations 10
+# Assign clock nets to layers first
+# Layer assignment moves a clock net off M6 and M7 for its whole length once one of its edges finds no free M6
+# track, and by default it assigns the long trunk nets after the spine's signal nets (top-trunk-probe-1).
+global_route -congestion_report_file $build/route_congestion.rpt -verbose -allow_congestion -congestion_iterations 10 \
+  -resistance_aware
 
 # Repair slew and timing on global routes
 # Routes longer than the placement's estimates, across the spine to the slice pins, pushed nets over the slew limit
