@@ -46,14 +46,35 @@ if {$parasitics eq "placement"} {
 
 # Read the corner's libraries
 # The SRAM has a single typical view, which serves both corners under the derate set below.
+# The clock gates' CLK to GCLK arc under "when ENA + !ENA * SE" has a fall edge only. Where that condition holds (SE
+# at 1 in shift), sta turns off the unconditional arc beside it, which carries the rise, and the registers behind
+# every gate go unclocked. The sequential libraries are therefore read from a copy without that condition.
 suppress_msg 1212
 set tag [dict get $corner_tags $corner]
+file mkdir $netlists/liberty
 foreach vt {LVT RVT SLVT} {
   foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${release}.lib.gz
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+
+  # Drop the fall-only condition of each clock gate
+  set kit_file $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  set channel [open $kit_file]
+  set text [read $channel]
+  close $channel
+  set gates [regexp -all {\n\s*cell \(ICGx} $text]
+  set dropped [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$gates == 0 || $dropped != $gates} {
+    error "$script: FAIL, [file tail $kit_file] has $gates clock gates but $dropped fall-only conditions"
+  }
+  set gate_file $netlists/liberty/[file tail $kit_file]
+  set channel [open $gate_file.[pid] w]
+  puts -nonewline $channel $text
+  close $channel
+  file rename -force $gate_file.[pid] $gate_file
+  read_liberty $gate_file
 }
+progress "dropped the fall-only condition of the clock gates in the sequential libraries"
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 progress "read the $corner libraries"
 
