@@ -10,6 +10,7 @@ include flow/slice/slice.mk
 include flow/top/top.mk
 include scripts/own_checks.mk
 include scripts/own_timing.mk
+include flow/handoff/handoff.mk
 
 help:
 	@echo "make bench      run the testbenches"
@@ -20,6 +21,10 @@ help:
 	@echo "make slice-views  write the slice's LEF and Liberty views (SLICE_VIEW_SOURCE=4_place.odb before routing)"
 	@echo "make top        build tbin_top to GDS"
 	@echo "make signoff    rebuild every level and run sign-off"
+	@echo "make handoff    write both levels' hand-off views and manifest from the final databases (HANDOFF_OUT, HANDOFF_RUN)"
+	@echo "make handoff-tests  show the hand-off view check failing on damaged views"
+	@echo "make pin-order  write doc/pins from the final databases; pin-order-check holds the databases to them"
+	@echo "make pin-order-tests  show pin-order-check failing on a moved pin; pin-order-fabric compares the fabric edges"
 
 .PHONY: help
 
