@@ -174,7 +174,7 @@ set intake [concat intake_valid intake_ready [bus intake_data 128] resolve_valid
 set apb [concat gpu_clk gpu_rst_n pclk presetn apb_psel apb_penable apb_pwrite [bus apb_paddr 12] \
   [bus apb_pwdata 32] [bus apb_prdata 32] apb_pready apb_pslverr]
 set list [concat list_valid list_ready [bus list_data 80]]
-set fabric_in [concat fab_clk fab_rst_n fab_in_valid [bus fab_in_data 512]]
+set fabric_in [concat fab_in_valid [bus fab_in_data 512]]
 set fabric_out [concat fab_out_valid [bus fab_out_data 512]]
 set scan [concat scan_en [bus scan_in 176] [bus scan_out 176]]
 
@@ -182,8 +182,7 @@ set middle [expr {$die_width / 2}]
 set_io_pin_constraint -group -order -pin_names $intake -region [edge_span top [expr {$middle - 120}] [expr {$middle - 30}]]
 set_io_pin_constraint -group -order -pin_names $apb -region [edge_span top [expr {$middle - 30}] [expr {$middle + 30}]]
 set_io_pin_constraint -group -order -pin_names $list -region [edge_span top [expr {$middle + 30}] [expr {$middle + 100}]]
-set_io_pin_constraint -pin_names $fabric_in -region [edge_span left $spine_low $spine_high]
-set_io_pin_constraint -pin_names $fabric_out -region [edge_span right $spine_low $spine_high]
+set_io_pin_constraint -pin_names {fab_clk fab_rst_n} -region [edge_span left $spine_low $spine_high]
 set_io_pin_constraint -group -order -pin_names $scan -region [edge_span bottom [expr {$middle - 120}] [expr {$middle + 120}]]
 
 # Keep the fabric pins off the M6 power straps
@@ -202,6 +201,46 @@ for {set centre $m6_strap_offset} {$centre < $die_height} {set centre [expr {$ce
   }
 }
 puts "floorplan: [expr {[llength $excluded] / 4}] M6 strap bands left out of the side edges"
+
+# Place the fabric bus in bit order
+# Both edges carry the bus in the same order at the same heights, valid first from the south end of the spine, so
+# each bit leaves the east edge where it entered the west edge. Slots are every other M6 track off the strap
+# bands and every third M4 track, 0.128 and 0.144 um apart on each layer, merged by height.
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set slots {}
+foreach {layer step} {M4 3 M6 2} {
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  set count 0
+  foreach y [$grid getGridY] {
+    set y_um [ord::dbu_to_microns $y]
+    if {$y_um < $spine_low + 0.2 || $y_um > $spine_high - 0.2} continue
+    if {[incr count] % $step} continue
+    if {$layer eq "M6"} {
+      set clear 1
+      for {set centre $m6_strap_offset} {$centre < $die_height} {set centre [expr {$centre + $m6_strap_pitch}]} {
+        foreach strap [list $centre [expr {$centre + $m6_strap_width + $m6_strap_spacing}]] {
+          if {abs($y_um - $strap) < $band} { set clear 0 }
+        }
+      }
+      if {!$clear} continue
+    }
+    lappend slots [list $y_um $layer]
+  }
+}
+set slots [lsort -real -index 0 $slots]
+if {[llength $slots] < [llength $fabric_in]} {
+  error "floorplan: [llength $slots] fabric pin slots for [llength $fabric_in] bits"
+}
+set pin_sizes {M4 {0.084 0.024} M6 {0.070 0.032}}
+foreach west $fabric_in east $fabric_out slot [lrange $slots 0 [expr {[llength $fabric_in] - 1}]] {
+  lassign $slot y layer
+  lassign [dict get $pin_sizes $layer] length width
+  place_pin -pin_name $west -layer $layer -location [list [expr {$length / 2}] $y] -pin_size [list $length $width]
+  place_pin -pin_name $east -layer $layer -location [list [expr {$die_width - $length / 2}] $y] \
+    -pin_size [list $length $width]
+}
+puts "floorplan: fabric bus on [llength $fabric_in] of [llength $slots] slots from y [lindex $slots 0 0] um"
 place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 0.128 -corner_avoidance 2.0 {*}$excluded
 
 write_db $::env(TOP_BUILD)/2_floorplan.odb
