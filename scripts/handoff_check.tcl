@@ -186,15 +186,22 @@ foreach level {tbin_slice tbin_top} {
   }
 
   # Obstruct the whole outline on every obstructed layer
+  # The top's M7 is held to the reserved tracks further down, once the technology is read.
   lassign [dict get $lef size] width height
   set outline [list 0.000 0.000 [format %.3f $width] [format %.3f $height]]
   if {![dict size [dict get $lef obstructions]]} {
     mismatch "$level.lef has no obstruction"
   }
   dict for {layer rectangles} [dict get $lef obstructions] {
+    if {$level eq "tbin_top" && $layer eq "M7"} {
+      continue
+    }
     if {$outline ni $rectangles} {
       mismatch "$level.lef does not obstruct the whole outline on $layer"
     }
+  }
+  if {$level eq "tbin_top"} {
+    set top_lef $lef
   }
 
   # Hold Liberty pins and directions to the abstract
@@ -317,6 +324,92 @@ if {$master eq "NULL"} {
     }
   }
   puts "handoff_check: the top's tbin_slice held to [dict get $signoff_views lef]"
+}
+
+# Hold the top's M7 obstructions to the reserved tracks
+# Tracks lie at 0.016 um + i * 0.064 um, and every fourth one from i = 3 is reserved for chip-level routes. A track
+# is open when a minimum-width wire on it keeps the spacing rule of the technology from every obstruction, and
+# from every pin for a reserved track. Each non-reserved track must be closed over the whole height.
+set m7 [[ord::get_db_tech] findLayer M7]
+set wire [$m7 getWidth]
+set half_wire [expr {$wire / 2}]
+set offset [ord::microns_to_dbu 0.016]
+set pitch [ord::microns_to_dbu 0.064]
+set top_width 0
+set top_height 0
+if {[llength [dict get $top_lef size]] == 2} {
+  lassign [lmap value [dict get $top_lef size] {ord::microns_to_dbu $value}] top_width top_height
+}
+set track_count [expr {max(0, ($top_width - 1 - $offset) / $pitch + 1)}]
+set closing {}
+
+proc close_tracks {x1 y1 x2 y2 source} {
+  global m7 wire half_wire offset pitch track_count closing
+  set spacing [$m7 getSpacing [expr {max($x2 - $x1, $wire)}]]
+  set low [expr {max(0, ($x1 - $spacing - $half_wire - $offset) / $pitch)}]
+  set high [expr {min($track_count - 1, ($x2 + $spacing + $half_wire - $offset) / $pitch + 1)}]
+  for {set index $low} {$index <= $high} {incr index} {
+    set track [expr {$offset + $index * $pitch}]
+    if {$x1 - ($track + $half_wire) < $spacing && ($track - $half_wire) - $x2 < $spacing} {
+      dict lappend closing $index [list $y1 $y2 $source]
+    }
+  }
+}
+
+set m7_rectangles 0
+if {[dict exists $top_lef obstructions M7]} {
+  foreach rectangle [dict get $top_lef obstructions M7] {
+    incr m7_rectangles
+    close_tracks {*}[lmap value $rectangle {ord::microns_to_dbu $value}] "an obstruction"
+  }
+}
+dict for {name pin} [dict get $top_lef pins] {
+  foreach shape [dict get $pin shapes] {
+    if {[lindex $shape 0] eq "M7"} {
+      close_tracks {*}[lmap value [lrange $shape 1 end] {ord::microns_to_dbu $value}] "pin $name"
+    }
+  }
+}
+
+set reserved_open 0
+set reserved_closed 0
+set others_closed 0
+set others_open 0
+for {set index 0} {$index < $track_count} {incr index} {
+  set x [format %.3f [ord::dbu_to_microns [expr {$offset + $index * $pitch}]]]
+  set spans [expr {[dict exists $closing $index] ? [dict get $closing $index] : {}}]
+  if {$index % 4 == 3} {
+    if {[llength $spans]} {
+      incr reserved_closed
+      set source [lindex $spans 0 2]
+      mismatch "tbin_top.lef: reserved M7 track at x $x um is covered by $source or lies within its spacing"
+    } else {
+      incr reserved_open
+    }
+    continue
+  }
+
+  # Merge the obstructions along the track
+  set reach 0
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span y1 y2 source
+    if {$source eq "an obstruction" && $y1 <= $reach} {
+      set reach [expr {max($reach, $y2)}]
+    }
+  }
+  if {$reach >= $top_height} {
+    incr others_closed
+  } else {
+    incr others_open
+    mismatch "tbin_top.lef: M7 track at x $x um is not reserved and is left open from y\
+      [format %.3f [ord::dbu_to_microns $reach]] um"
+  }
+}
+puts "handoff_check: tbin_top M7, $m7_rectangles obstruction rectangles over $track_count tracks,\
+  $reserved_open of [expr {$reserved_open + $reserved_closed}] reserved tracks open,\
+  $others_closed of [expr {$others_closed + $others_open}] others closed"
+if {!$track_count || !$reserved_open} {
+  mismatch "tbin_top.lef: no reserved M7 track is open"
 }
 
 if {$mismatches} {

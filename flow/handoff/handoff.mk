@@ -73,7 +73,7 @@ handoff-top:
 	    -out "$(HANDOFF_TOP)/tbin_top_$$corner.lib" -- \
 	    env HANDOFF_CORNER=$$corner HANDOFF_DATABASE=$(HANDOFF_TOP_FINAL) HANDOFF_SPEF=$(HANDOFF_TOP)/tbin_top.spef \
 	    HANDOFF_SLICE_VIEWS=$(HANDOFF_TOP_SLICE_VIEWS) HANDOFF_SDC="$(HANDOFF_SDC_tbin_top_func)" \
-	    HANDOFF_LIB=$(HANDOFF_TOP)/tbin_top_$$corner.lib \
+	    HANDOFF_LIB=$(HANDOFF_TOP)/tbin_top_$$corner.lib TBIN_VIEWS=1 \
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF_TOP)/logs/view_$$corner.log flow/handoff/top_view.tcl || exit 1; \
 	done
 	$(call handoff_sdc,tbin_top,$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP),$(HANDOFF_TOP_SLICE_LIBS))
@@ -93,7 +93,7 @@ handoff: handoff-slice handoff-top
 # Check on bad inputs
 # Each case damages a copy of one view or of the sign-off configuration, and the check must fail on it with the
 # mismatch that the case names.
-HANDOFF_TEST_CASES := flipped_direction renamed_slice_views other_mode_files
+HANDOFF_TEST_CASES := flipped_direction renamed_slice_views other_mode_files whole_m7_obstructed missing_m7_strip
 handoff-tests:
 	@mkdir -p $(HANDOFF_OUT)/tests
 	@for case in $(HANDOFF_TEST_CASES); do \
