@@ -89,17 +89,31 @@ set spine_low [expr {$south_y + $slice_height}]
 set spine_high $north_y
 puts [format "floorplan: spine from y %.3f to %.3f um (%.3f um)" $spine_low $spine_high [expr {$spine_high - $spine_low}]]
 
-# Keep top logic in the spine
-# Rows stay only in the spine. Cutting rows serves where blockages would not, because the placer charges every
-# blockage against each fence. The column channels are too narrow for rows of their own once the power grid
-# covers them, so the north port field and the scan ports reach the spine over the slices on M7.
+# Keep top logic in the spine, and port buffers at the port fields
+# Rows stay in the spine and, in the edge channels, under the north port field and the scan ports. Cutting rows
+# serves where blockages would not, because the placer charges every blockage against each fence. The column
+# channels are too narrow for rows of their own once the power grid covers them. With rows only in the spine,
+# each north or scan input's own driver drove 120 um of M7 to its buffer, and 19 of them missed the slew limit
+# in top-route-7; a buffer at the pin drives that wire instead.
+set middle [expr {$die_width / 2}]
+set north_edge [expr {$north_y + $slice_height}]
+set port_rows [list [list 0 $south_y [expr {$middle - 120}] [expr {$middle + 120}]] \
+  [list $north_edge $die_height [expr {$middle - 120}] [expr {$middle + 100}]]]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set low [ord::dbu_to_microns [$box yMin]]
   set high [ord::dbu_to_microns [$box yMax]]
-  if {$low < $spine_low || $high > $spine_high} {
-    odb::dbRow_destroy $row
+  if {$low >= $spine_low && $high <= $spine_high} continue
+  foreach field $port_rows {
+    lassign $field field_low field_high field_west field_east
+    if {$low < $field_low || $high > $field_high} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set west [expr {round([ord::microns_to_dbu $field_west] / double($site_width)) * $site_width}]
+    set sites [expr {int(([ord::microns_to_dbu $field_east] - $west) / $site_width)}]
+    odb::dbRow_create $block [$row getName]_port $site $west [$box yMin] [$row getOrient] HORIZONTAL $sites $site_width
   }
+  odb::dbRow_destroy $row
 }
 
 # Cut rows and insert taps
@@ -178,7 +192,6 @@ set fabric_in [concat fab_in_valid [bus fab_in_data 512]]
 set fabric_out [concat fab_out_valid [bus fab_out_data 512]]
 set scan [concat scan_en [bus scan_in 176] [bus scan_out 176]]
 
-set middle [expr {$die_width / 2}]
 set_io_pin_constraint -group -order -pin_names $intake -region [edge_span top [expr {$middle - 120}] [expr {$middle - 30}]]
 set_io_pin_constraint -group -order -pin_names $apb -region [edge_span top [expr {$middle - 30}] [expr {$middle + 30}]]
 set_io_pin_constraint -group -order -pin_names $list -region [edge_span top [expr {$middle + 30}] [expr {$middle + 100}]]
