@@ -4,6 +4,7 @@ source flow/top/libraries.tcl
 open_top_stage 5_3_global_route
 set build $::env(TOP_BUILD)
 read_guides $build/5_3_global_route.guide
+drop_power_layer_guides
 
 # Route in detail
 set_routing_layers -signal M2-M7 -clock M6-M7

@@ -45,6 +45,7 @@ eco::legalize $before
 puts "eco: [llength [eco::moved $before]] cells new, resized or moved"
 eco::unroute_all
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+drop_power_layer_guides
 global_connect
 
 # Route the changed nets on the top's signal and clock layers

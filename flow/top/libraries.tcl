@@ -47,3 +47,20 @@ proc open_top_stage {name} {
   read_top_liberty
   set_top_rc
 }
+
+# Remove the global router's M8 guides
+# M8 is in the global router's range only for its capacity model, and detailed routing stops on a guide outside
+# M2 to M7 (DRT-0155). A net whose pin on M7 and buffer share one routing cell at the north edge gets an M8 guide
+# over its pin beside the M7 one.
+proc drop_power_layer_guides {} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] eq "M8"} {
+        odb::dbGuide_destroy $guide
+        incr dropped
+      }
+    }
+  }
+  puts "route: $dropped M8 guides removed"
+}
