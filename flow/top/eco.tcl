@@ -33,11 +33,11 @@ set before [eco::snapshot]
 set_routing_layers -signal M2-M8 -clock M6-M7
 source flow/top/route_derating.tcl
 global_route -start_incremental
-# Every net is routed again after repair, which moved hold at FF by up to 18 ps and slew by up to 100 ps on single
-# nets in top-route-7, so hold is repaired with 20 ps to spare and slew to 280 ps.
+# Every net is routed again after repair, which moved hold at FF by up to 18 ps, setup by 14 ps and slew by up to
+# 100 ps on single nets in top-route-7, so setup and hold are repaired with 20 ps to spare and slew to 280 ps.
 set_max_transition 280 [current_design]
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin 20
 repair_timing -hold -hold_margin 20
 eco::buffer_slew_violators BUFx4_ASAP7_75t_R
 
