@@ -25,6 +25,7 @@ help:
 	@echo "make handoff-tests  show the hand-off view check failing on damaged views"
 	@echo "make pin-order  write doc/pins from the final databases; pin-order-check holds the databases to them"
 	@echo "make pin-order-tests  show pin-order-check failing on a moved pin; pin-order-fabric compares the fabric edges"
+	@echo "make pictures  draw the layout pictures of both levels into runs/pictures (PICTURE_TOP_NAME, PICTURE_SLICE_NAME)"
 
 .PHONY: help
 
@@ -86,3 +87,33 @@ final-rules:
 	done; exit $$status
 
 .PHONY: signoff final-rules
+
+# Layout pictures
+# The top's picture takes the SRAM positions inside each slice from the slice database.
+PICTURE_TOP_DATABASE ?= $(BUILD)/tbin_top/final.odb
+PICTURE_SLICE_DATABASE ?= $(BUILD)/tbin_slice/6_eco.odb
+PICTURE_TOP_NAME ?= tbin_top
+PICTURE_SLICE_NAME ?= tbin_slice
+PICTURE_DIR ?= runs/pictures
+PICTURE_WORK ?= $(BUILD)/pictures
+PICTURE_WIDTH ?= 1200
+PICTURE_READ := openroad -python -exit flow/common/layout_picture.py read
+PICTURE_DRAW := $${PYTHON_EXE:?needs the Python with the klayout module} flow/common/layout_picture.py draw
+
+picture-slice-data:
+	@mkdir -p $(PICTURE_WORK)
+	$(PICTURE_READ) $(PICTURE_SLICE_DATABASE) $(PICTURE_WORK)/$(PICTURE_SLICE_NAME).txt
+
+picture-slice: picture-slice-data
+	@mkdir -p $(PICTURE_DIR)
+	$(PICTURE_DRAW) $(PICTURE_WORK)/$(PICTURE_SLICE_NAME).txt $(PICTURE_DIR)/$(PICTURE_SLICE_NAME).png "" $(PICTURE_WIDTH)
+
+picture-top: picture-slice-data
+	@mkdir -p $(PICTURE_DIR)
+	$(PICTURE_READ) $(PICTURE_TOP_DATABASE) $(PICTURE_WORK)/$(PICTURE_TOP_NAME).txt
+	$(PICTURE_DRAW) $(PICTURE_WORK)/$(PICTURE_TOP_NAME).txt $(PICTURE_DIR)/$(PICTURE_TOP_NAME).png \
+	  $(PICTURE_WORK)/$(PICTURE_SLICE_NAME).txt $(PICTURE_WIDTH)
+
+pictures: picture-slice picture-top
+
+.PHONY: picture-slice-data picture-slice picture-top pictures

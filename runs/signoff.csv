@@ -15,16 +15,16 @@ tbin_slice,wire_length_um,310858
 tbin_top,bench_inserts_per_cycle,4
 tbin_top,bench_inserts_per_cycle_rotation,4
 tbin_top,bench_resolve_latency_cycles,10
-tbin_top,cell_area_um2,4506.98
+tbin_top,cell_area_um2,4534.41
 tbin_top,core_area_um2,168628
 tbin_top,die_area_um2,168628
 tbin_top,excepted_endpoints,436
 tbin_top,exceptions,22
-tbin_top,hold_slack_ns,-0.018846
+tbin_top,hold_slack_ns,-0.012766
 tbin_top,max_delays_ns,2.25
 tbin_top,period_ns,1.25
-tbin_top,power_mw,288.907
-tbin_top,setup_slack_ns,0.017727
+tbin_top,power_mw,288.936
+tbin_top,setup_slack_ns,-0.013907
 tbin_top,synth_cells,16224
 tbin_top,timed_endpoints,24270
-tbin_top,wire_length_um,785191
+tbin_top,wire_length_um,786092
