@@ -156,7 +156,8 @@ covers it, and whether the fault is closed. Where no run covers a case, the row 
      - None. A fix needs an open buffer that takes any key in its bucket's range, which is not
        built. The miss is stated in the Specification, section Inserts, and the architecture's
        intent that a crowded bucket's rate rises with ``OPEN_BUFFERS`` is not met.
-     - None yet. No bench run measures random keys on one 2x2 block.
+     - Bench run ``test=unsorted``: 300 back-to-back 2x2 primitives with random keys over one 2x2
+       block give 0.140 inserts a cycle for the block (0.035 a slice) at ``OPEN_BUFFERS`` = 2.
      - Open
    * - V2
      - With a single write-back register, two tiles of one slice that split in consecutive cycles

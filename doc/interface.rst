@@ -601,7 +601,8 @@ The outcome of every access is as follows.
    * - Write of ``CONTROL`` or ``WINDOW_ORIGIN`` while ``GPU_READY`` is 1
      - 0
      - 0
-     - Taken by the ``gpu_clk`` domain before ``apb_pready``.
+     - Taken once by the ``gpu_clk`` domain, at the edge given in Ordering and collisions,
+       before ``apb_pready``.
    * - Unmapped address: bits [1:0] not 0, 0x00C, 0x028 and above
      - 1
      - 0
@@ -696,8 +697,12 @@ resource. Where it says the order is free, any of the stated outcomes is correct
        bursts of different slices is free, and a waiting slice is granted after at most 7 other
        bursts.
    * - Window origin write against primitives in flight
-     - The write takes effect at one ``gpu_clk`` rising edge, the 3rd or 4th after the ``pclk``
-       rising edge that ends the first cycle of its access phase. A primitive accepted at that
+     - The write takes effect at one ``gpu_clk`` rising edge, the 3rd after the ``pclk`` rising
+       edge that ends the first cycle of its access phase. The request crosses through a two-flop
+       synchronizer, so when it reaches the synchronizer too late for the setup time of the 1st
+       edge, the write takes effect at the 4th edge instead. Which of the two edges an access gets
+       in silicon is free. A simulation without delays, in which no ``gpu_clk`` edge coincides
+       with that ``pclk`` edge, always gives the 3rd. A primitive accepted at that
        edge or at an earlier one is clipped and expanded with the old origin, and a primitive
        accepted at a later edge with the new one, however long either waits in the block. Every
        primitive uses one origin for all its blocks. So every primitive accepted before the access
@@ -713,10 +718,15 @@ resource. Where it says the order is free, any of the stated outcomes is correct
        credits. A reset during the write follows the reset rows below, and the write never
        hangs.
    * - ``CLEAR_COUNTERS`` against events
-     - A counter adds an event about 3 ``gpu_clk`` cycles after its pulse, and a clear wins over
-       the sums of its own cycle. Events from about 2 cycles before the clear takes effect may
-       therefore be lost, and the order is free for them. Earlier events are cleared, and events
-       after the write completes are counted.
+     - The write is executed once, at the edge at which a ``WINDOW_ORIGIN`` write in its place
+       would take effect, and the counters clear at the next edge. A counter adds an event about
+       3 ``gpu_clk`` cycles after its pulse, and a clear wins over the sums of its own cycle.
+       Events from about 2 cycles before the clear takes effect may therefore be lost, and the
+       order is free for them. Earlier events are cleared, and every later event is counted, also
+       those counted before the write completes. An insert that its slice executes without waiting
+       is counted 10 edges after its primitive is accepted, so the clear removes the inserts of
+       the primitives accepted up to 9 edges before the write takes effect and keeps the later
+       ones (run ``test=write_edge``).
    * - Counter read against events
      - The value is that of one ``gpu_clk`` cycle between the start and the end of the access.
        Two reads are not a common snapshot.

@@ -296,6 +296,16 @@ key of the third chunk and writes the two headers.
        the tile drops its upper bound. Without this, the buffer keeps the bound of the flushed
        bucket, an insert above it misses, and the chunk would be opened a second time.
 
+With ``OPEN_BUFFERS`` = 2, no chunk ever waits for a full queue in the first drain cycle of its
+head, so the value that the queue's ready signal takes in that state never shows at the ports. The
+queue holds two chunks with its head in the first drain cycle only after chunks enter in two
+consecutive cycles, the first of them the first drain cycle of the head at that time, and a chunk
+waits there only if a third follows at once. A chunk enters only from a split or from a close by a miss. Each buffer
+splits at most once in four of its inserts, because a split leaves it 1, 4 or 5 entries, and a
+close comes with no insert in the cycle before it or in the two after it. A search over every
+sequence of splits and closes that these rules allow, made outside the repository, finds that the
+queue never reaches the state.
+
 Parity
 ------
 
@@ -349,12 +359,18 @@ A hit still waits in the following cases:
 The first insert to an empty tile is a miss and takes one extra cycle.
 
 A bucket has at most one open chunk, so keys in random order within a crowded bucket miss on
-nearly every insert, because each miss closes the other chunk of the bucket first. The Design
-review, row V1, replays the insert rules with random keys over one 2x2 block and finds about 0.05
-inserts a cycle per slice (estimate, not a bench run). The goal of four inserts a cycle is
-therefore met only for keys that arrive in depth order, and the rate on one crowded bucket does
-not rise with ``OPEN_BUFFERS``. Misses spread over several buckets or tiles do gain from more
-buffers.
+nearly every insert. Such a key falls in a closed chunk of its bucket, and the miss scans the
+tile's headers, closes the bucket's open chunk, walks the chain to the chunk that covers the key
+(3 cycles a chunk) and opens it. The unsorted run of the top-level testbench
+(``test=unsorted``) sends 300 back-to-back 2x2 primitives with random keys over one 2x2 block of
+tiles, once for each half of the slices, and measures 0.140 inserts a cycle for the block, that
+is 0.035 a slice or about 29 cycles an insert. The run counts from the first accepted primitive
+to the first beat of a resolve queued behind the last, and each tile then holds 54 chunks in 4
+buckets. You therefore get the goal of four inserts a cycle only for keys that arrive in
+depth order, and unsorted keys within one crowded bucket run at about a thirtieth of it. More
+buffers help such keys only by keeping the other buckets of the tile open, because a bucket never
+has more than one open chunk. The run is made only at the built ``OPEN_BUFFERS`` of 2. Misses
+spread over several buckets or tiles gain more from more buffers.
 
 A primitive accepted at edge E0 is in the front register after E0, the clip register after E1,
 the block register after E2 and the distribute drop register after E3. The slice samples it at

@@ -13,7 +13,8 @@ SLICE_RTL := $(wildcard rtl/slice/*.sv)
 TOP_RTL := $(wildcard rtl/top/*.sv)
 
 TOP_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=random,seed=3 test=order test=store \
-  test=events test=apb test=latency test=reset test=format test=parity,parity_marker=abc
+  test=events test=apb test=latency test=reset test=format test=parity,parity_marker=abc test=unsorted test=cuts \
+  test=cut_guard test=write_edge test=walk
 SLICE_RUNS := test=order test=store test=empty test=parity,parity_marker=5c3,parity_bit=63 test=random,seed=1 \
   test=random,seed=2 test=backpressure test=reset test=chains test=victim test=boundary test=rotation
 

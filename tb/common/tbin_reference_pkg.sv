@@ -160,6 +160,7 @@ package tbin_reference_pkg;
     int     splits;
     int     flushes;
     int     cuts;
+    bit     cut_end [CHUNKS];
     int     flush_full_count;
     beat_t  beats [$];
     bit     beat_flushed [$];
@@ -188,6 +189,9 @@ package tbin_reference_pkg;
       splits = 0;
       flushes = 0;
       cuts = 0;
+      for (int c = 0; c < CHUNKS; c++) begin
+        cut_end[c] = 1'b0;
+      end
       flush_full_count = 0;
       flushing = 1'b0;
       beats.delete();
@@ -317,6 +321,7 @@ package tbin_reference_pkg;
         chain[tile][b].push_back(chain[tile][b + 1].pop_front());
       end
       split_key[tile][b] = lowest_key(chain[tile][b][FARTHER_CHUNKS - 1]);
+      cut_end[chain[tile][b][FARTHER_CHUNKS - 1]] = 1'b1;
       cuts++;
     endfunction
 

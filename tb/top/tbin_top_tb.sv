@@ -285,8 +285,18 @@ module tbin_top_tb;
   int     probe_id [$];
   longint probe_cycle [$];
 
+  bit     count_probe_active;
+  longint count_probe_cycle [$];
+  int     count_probe_inserts [$];
+  int     count_probe_splits [$];
+
   function automatic void accept_primitive(logic [127:0] data);
     expansion_t x;
+    if (count_probe_active) begin
+      count_probe_cycle.push_back(cycle);
+      count_probe_inserts.push_back(total_inserts());
+      count_probe_splits.push_back(total_splits());
+    end
     if (probe_active) begin
       accepted_prims++;
       counter_base[0]--;
@@ -1966,7 +1976,8 @@ module tbin_top_tb;
     queue_resolve(new_tile, 43);
     wait_idle();
 
-    // Old origin up to the 3rd or 4th gpu_clk edge after the end of the first access cycle, new after it
+    // Old origin up to the 3rd gpu_clk edge after the end of the first access cycle, new after it
+    // Every pclk edge of the bench falls midway between two gpu_clk edges, so the synchronizer never takes the 4th.
     last_old = -1000;
     first_new = 1000;
     foreach (probe_id[i]) begin
@@ -2001,8 +2012,8 @@ module tbin_top_tb;
     counter_base[1] -= split_count[0].splits + split_count[1].splits;
     $display("INFO origin: %0d primitives, last with the old origin accepted at edge %0d, first with the new at edge %0d",
              probe_id.size(), last_old, first_new);
-    if (!passed(first_new == last_old + 1 && (last_old == 3 || last_old == 4))) begin
-      fail($sformatf("origin: old origin up to edge %0d, new from edge %0d; the write must take effect at the 3rd or 4th edge",
+    if (!passed(first_new == last_old + 1 && last_old == 3)) begin
+      fail($sformatf("origin: old origin up to edge %0d, new from edge %0d; the write must take effect at the 3rd edge",
                      last_old, first_new));
     end
     if (!passed(write_cycles == 6)) begin
@@ -2014,6 +2025,290 @@ module tbin_top_tb;
     watch_seen[old_tile].delete();
     watch_seen[new_tile].delete();
     check_counters("after the origin probe");
+  endtask
+
+  // Writes of WINDOW_ORIGIN and CONTROL against traffic, each executed once at the 3rd gpu_clk edge
+  task automatic test_write_edge();
+    origin_edge_phase();
+    clear_edge_phase();
+    resolve_everything(12);
+    check_all_delivered();
+    check_counters("at the end");
+  endtask
+
+  // One 2x2 primitive a cycle through a write of CLEAR_COUNTERS, to find the last insert that it clears
+  // An insert that its slice executes at once is counted 10 edges after its primitive is accepted. A single clear
+  // executed at the 3rd edge empties the counters at the 4th, so it keeps the inserts of the primitives accepted
+  // from edge -5 on. A clear repeated until the request falls would lose about 20 cycles more.
+  localparam int CLEAR_FIRST_KEPT = -5;
+
+  task automatic clear_edge_phase();
+    int          key;
+    int          inserts_end;
+    int          splits_end;
+    int          first_kept;
+    int          edge_index;
+    bit          error;
+    logic [31:0] inserts_read;
+    logic [31:0] splits_read;
+    longint      write_edge;
+
+    clear_counters();
+    wait_idle();
+    check_counters("before the clear probe");
+    $display("INFO clear: one 2x2 primitive a cycle in depth order while CLEAR_COUNTERS is written");
+
+    // Send 120 primitives back to back with the write among them
+    count_probe_cycle.delete();
+    count_probe_inserts.delete();
+    count_probe_splits.delete();
+    count_probe_active = 1'b1;
+    key = 24'h6F0000;
+    for (int i = 0; i < 120; i++) begin
+      queue_primitive(block_primitive(10, 6, key, new_prim_id()));
+      key -= 1 + $urandom_range(7);
+    end
+    wait_cycles(30);
+    apb_write(CONTROL, 32'd1, error);
+    write_edge = access_edge_cycle;
+    check(!error, "clear: write of CONTROL gives PSLVERR");
+    wait_queue_empty();
+    count_probe_active = 1'b0;
+    wait_idle();
+
+    // The counters keep exactly the events of the primitives from one edge on
+    inserts_end = total_inserts();
+    splits_end = total_splits();
+    apb_read(INSERTS, inserts_read, error);
+    check(!error, "clear: read of INSERTS gives PSLVERR");
+    apb_read(SPLITS, splits_read, error);
+    check(!error, "clear: read of SPLITS gives PSLVERR");
+    first_kept = -1;
+    foreach (count_probe_inserts[i]) begin
+      if (first_kept < 0 && inserts_end - count_probe_inserts[i] == int'(inserts_read)) begin
+        first_kept = i;
+      end
+    end
+    if (first_kept < 0) begin
+      fail($sformatf("clear: INSERTS reads %0d, which is not the count of the primitives from any one edge on",
+                     inserts_read));
+      edge_index = 1000;
+    end else begin
+      edge_index = int'(count_probe_cycle[first_kept] - write_edge);
+      $display("INFO clear: INSERTS %0d and SPLITS %0d kept, first primitive kept accepted at edge %0d", inserts_read,
+               splits_read, edge_index);
+      if (!passed(int'(splits_read) == splits_end - count_probe_splits[first_kept])) begin
+        fail($sformatf("clear: SPLITS reads %0d, expected %0d from the same edge as INSERTS", splits_read,
+                       splits_end - count_probe_splits[first_kept]));
+      end
+    end
+    if (!passed(edge_index == CLEAR_FIRST_KEPT)) begin
+      fail($sformatf("clear: first primitive counted was accepted at edge %0d, expected %0d for a single clear at the 3rd edge",
+                     edge_index, CLEAR_FIRST_KEPT));
+    end
+    $display("CHECK clear: executed once, inserts kept from edge %0d after the end of the first access cycle", edge_index);
+
+    // Count from the read values on
+    counter_base[0] = counter_base[0] + total_inserts() - int'(inserts_read);
+    counter_base[1] = counter_base[1] + total_splits() - int'(splits_read);
+    check_counters("after the clear probe");
+  endtask
+
+  // Random keys into one 2x2 block, so each of its four slices crowds one tile
+  // The rate counts from the first accepted primitive to the first beat of a resolve queued behind the last.
+  task automatic test_unsorted();
+    real lowest;
+    lowest = 4.0;
+    for (int group = 0; group < 2; group++) begin
+      int  bx;
+      int  by;
+      int  window;
+      real rate;
+      bx = 2 * group;
+      by = 4;
+      $display("INFO unsorted: 300 back-to-back 2x2 primitives with random keys over the block at tile (%0d, %0d), slices %s",
+               bx, by, group == 0 ? "0, 1, 4, 5" : "2, 3, 6, 7");
+      driver_hold = 1'b1;
+      for (int i = 0; i < 300; i++) begin
+        queue_primitive(block_primitive(bx, by, $urandom_range(24'h7FFFFF), new_prim_id()));
+      end
+      queue_resolve(by * 32 + bx, 20 + group);
+      measure_throughput = 1'b1;
+      measured_prims = 0;
+      latency_cycles = -1;
+      latency_armed = 1'b1;
+      @(posedge gpu_clk);
+      driver_hold = 1'b0;
+      wait_queue_empty();
+      measure_throughput = 1'b0;
+      while (latency_cycles < 0) begin
+        @(posedge gpu_clk);
+      end
+      window = int'(resolve_accept_cycle + latency_cycles - first_accept_cycle + 1);
+      rate = 4.0 * real'(measured_prims) / real'(window);
+      $display("INFO %0d primitives in %0d cycles to the resolve's first beat, %0d splits and %0d cuts in slice %0d, %0.3f inserts a cycle",
+               measured_prims, window, model[2 * group].splits, model[2 * group].cuts, 2 * group, rate);
+      check(measured_prims == 300, "unsorted burst not accepted whole");
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+      resolve_everything(22 + group);
+    end
+    $display("FIGURE inserts_per_cycle_unsorted %0.3f", lowest);
+    check(flush_beats == 0 && partial_beats == 0, "unsorted: early flush or partial beat");
+    check_all_delivered();
+    check_counters("at the end");
+  endtask
+
+  // Cuts whose farther chain ends at chunks spread over the store, with the chunks allocated after them in use
+  // Working tiles 0 to k-1 take their keys in rounds, so tile i allocates chunks offset + r*k + i. Rising keys
+  // split the first chunk every 4 inserts and end the three cuts at its 3rd, 5th and 7th new chunk; depth order
+  // closes a full chunk every 8 and ends them at rounds 2, 5 and 8.
+  task automatic cut_phase(input bit rising, input int k, input int offset, input int tag);
+    int rounds;
+    int per_round;
+    rounds = rising ? 10 : 11;
+    per_round = rising ? 4 : 8;
+    if (rising) begin
+      $display("INFO cuts: %0d tiles with rising keys above %0d filler chunks", k, offset);
+    end else begin
+      $display("INFO cuts: %0d tiles with falling keys above %0d filler chunks", k, offset);
+    end
+    for (int f = 0; f < offset; f++) begin
+      queue_primitive(local_block(63 - f, 0, 24'h300000));
+      queue_primitive(local_block(63 - f, 1, 24'h300000));
+    end
+    for (int r = 0; r < rounds; r++) begin
+      for (int i = 0; i < k; i++) begin
+        for (int e = 0; e < per_round; e++) begin
+          int key;
+          key = rising ? 24'h100000 + 16 * (r * per_round + e) : 24'h600000 - 16 * (r * per_round + e);
+          queue_primitive(local_block(i, 0, key));
+          queue_primitive(local_block(i, 1, key));
+        end
+      end
+    end
+    wait_idle();
+    check(plan[0].flushes == 0 && plan[2].flushes == 0, "cuts: a phase flushed early");
+    resolve_everything(tag);
+  endtask
+
+  task automatic test_cuts();
+    int phases [10][3];
+    int ended;
+    int first_missing;
+    phases = '{'{1, 14, 0}, '{1, 12, 0}, '{0, 11, 1}, '{1, 4, 0}, '{1, 4, 4}, '{1, 2, 0}, '{0, 1, 0}, '{0, 1, 1},
+               '{1, 1, 1}, '{1, 9, 47}};
+    foreach (phases[p]) begin
+      cut_phase(phases[p][0] == 1, phases[p][1], phases[p][2], 30 + p);
+    end
+
+    // Every slice ended a farther chain at the same chunks
+    ended = 0;
+    first_missing = -1;
+    for (int c = 0; c < CHUNKS; c++) begin
+      for (int s = 1; s < 8; s++) begin
+        check(model[s].cut_end[c] == model[0].cut_end[c], "cuts: slices cut at different chunks");
+      end
+      ended += int'(model[0].cut_end[c]);
+      if (!model[0].cut_end[c] && c >= 2 && c <= 118 && first_missing < 0) begin
+        first_missing = c;
+      end
+    end
+    if (!passed(first_missing < 0)) begin
+      fail($sformatf("cuts: no cut ended a farther chain at chunk %0d", first_missing));
+    end
+    $display("CHECK cuts: %0d cuts a slice ended farther chains at %0d chunks, every one from 2 to 118, lists exact",
+             model[0].cuts, ended);
+    check(flush_beats == 0 && partial_beats == 0, "cuts: early flush or partial beat");
+    check_all_delivered();
+    check_counters("at the end");
+  endtask
+
+  // A split that waits on a cut in the request register goes ahead only once the engine has walked the chain
+  // Two tiles each hold four chunks of rising keys with their first chunk full. The next key of each starts a
+  // cut, the second waiting for the engine, and four more keys of the second tile fill its first chunk and split
+  // it as the engine takes its cut. Early flushes of both tiles then show each farther bucket. The tile filled
+  // first takes the lower buffer, so swapping the order moves the waiting split to the other buffer.
+  task automatic guard_phase(input int first, input int second, input bit second_fills_first, input int tag);
+    int key [2];
+    int tiles [2];
+    tiles = second_fills_first ? '{second, first} : '{first, second};
+    $display("INFO cut guard: local tiles %0d and %0d cut back to back, tile %0d splits while its cut starts, %s buffer",
+             first, second, second, second_fills_first ? "lower" : "upper");
+    for (int group = 0; group < 2; group++) begin
+      key = '{24'h100000, 24'h100000};
+      for (int t = 0; t < 2; t++) begin
+        for (int i = 0; i < 20; i++) begin
+          queue_primitive(local_block(tiles[t], group, key[t]));
+          key[t] += 16;
+        end
+      end
+      wait_idle();
+      queue_primitive(local_block(first, group, key[0]));
+      for (int i = 0; i < 5; i++) begin
+        queue_primitive(local_block(second, group, key[1]));
+        key[1] += 16;
+      end
+      wait_idle();
+    end
+    check(plan[0].cuts == plan[2].cuts && plan[0].cuts >= 2, "cut guard: the two cuts did not happen");
+
+    // Fill both stores, then flush the farthest bucket of each tile
+    fill_local(2, 30, 24'h500000);
+    wait_idle();
+    flush_local(second);
+    flush_local(first);
+    wait_idle();
+    resolve_everything(tag);
+  endtask
+
+  task automatic test_cut_guard();
+    guard_phase(42, 63, 1'b0, 40);
+    guard_phase(42, 63, 1'b1, 41);
+    guard_phase(41, 0, 1'b0, 42);
+    guard_phase(41, 0, 1'b1, 43);
+    check_all_delivered();
+    check_counters("at the end");
+  endtask
+
+  // A chunk opened by a walk keeps its place in the chain, which an early flush of the farther bucket shows
+  // Tile 40 of every slice gets 34 keys in depth order, which cut into a farther bucket of 3 chunks and a nearer
+  // one of 2. With the stores full, a key below the nearer bucket's first chunk walks to its second and opens it.
+  // A key in the farther bucket's full last chunk then flushes that bucket. Only a buffer on the first chunk of
+  // the new farthest bucket loses its upper bound, so the retried key goes to the first chunk and splits it.
+  task automatic test_walk();
+    int walker;
+    int top_key;
+    walker = 40;
+    top_key = 24'h600000;
+    $display("INFO walk: local tile %0d holds a farther bucket of 3 chunks and a nearer one of 2", walker);
+    for (int i = 0; i < 34; i++) begin
+      queue_primitive(local_block(walker, 0, top_key - 16 * i));
+      queue_primitive(local_block(walker, 1, top_key - 16 * i));
+    end
+    wait_idle();
+    check(plan[0].bucket_count[walker] == 2 && plan[0].chain[walker][1].size() == 2,
+          "walk: tile does not hold buckets of 3 and 2 chunks");
+    fill_local(0, 30, 24'h500000);
+    wait_idle();
+
+    // Open the second chunk of the nearer bucket by a walk
+    queue_primitive(local_block(walker, 0, top_key - 16 * 33 - 8));
+    queue_primitive(local_block(walker, 1, top_key - 16 * 33 - 8));
+    wait_idle();
+
+    // Flush the farther bucket, then resolve
+    queue_primitive(local_block(walker, 0, top_key - 16 * 23 + 1));
+    queue_primitive(local_block(walker, 1, top_key - 16 * 23 + 1));
+    wait_idle();
+    if (!passed(plan[0].flushes == 1 && plan[2].flushes == 1)) begin
+      fail($sformatf("walk: %0d early flushes in slice 0, expected 1", plan[0].flushes));
+    end
+    $display("CHECK walk: the farther bucket flushed, the retried key went to the first chunk of the nearer one");
+    resolve_everything(44);
+    check_all_delivered();
+    check_counters("at the end");
   endtask
 
   // Resolve to first beat with nothing else pending
@@ -2441,6 +2736,7 @@ module tbin_top_tb;
       unmodelled[t] = 1'b0;
     end
     probe_active = 1'b0;
+    count_probe_active = 1'b0;
     reset_check_armed = 1'b0;
     measure_throughput = 1'b0;
     measured_prims = 0;
@@ -2481,6 +2777,11 @@ module tbin_top_tb;
       "reset": test_reset();
       "format": test_format();
       "parity": test_parity();
+      "unsorted": test_unsorted();
+      "cuts": test_cuts();
+      "cut_guard": test_cut_guard();
+      "write_edge": test_write_edge();
+      "walk": test_walk();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
