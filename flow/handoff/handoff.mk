@@ -133,7 +133,7 @@ pin-order-check:
 	$(call pin_order,$(PIN_ORDER_TOP_DATABASE),tbin_top,check)
 
 # Compare the fabric bus across the spine
-# The bus must leave in the bit order it enters. The floorplan does not order the bits yet, so this target fails.
+# The bus must leave in the bit order it enters.
 pin-order-fabric:
 	$(call pin_order,$(PIN_ORDER_TOP_DATABASE),tbin_top,fabric)
 

@@ -51,7 +51,7 @@ puts $channel "Notes"
 puts $channel "  Liberty of both levels, and any timing through an SRAM, rest on the SRAM's only Liberty model"
 puts $channel "  (fakeram_256x64, typical) under a 10% derate at every corner. Those arcs are estimates."
 puts $channel "  ASAP7 has one extraction rule set, so each level has one SPEF, which serves the slow, typical and fast corners."
-puts $channel "  The abstracts obstruct the whole outline on every layer that holds shapes, at the top M7 included."
+puts $channel "  The abstracts obstruct the whole outline on every layer that holds shapes, except that the top's M7 leaves a channel over each reserved track."
 puts $channel ""
 puts $channel "Files (level, file, bytes, sha256, content, made by)"
 foreach level {tbin_slice tbin_top} {
