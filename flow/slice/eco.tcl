@@ -37,7 +37,9 @@ set before [eco::snapshot]
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+# Every net is routed again after repair, which moved setup by up to 12 ps in slice-route-9, so setup is repaired
+# with 15 ps to spare.
+repair_timing -setup -skip_pin_swap -setup_margin 15
 # Hold inside the slice reads a few ps worse in flat timing across the hierarchy than alone, so repair keeps 8 ps.
 repair_timing -hold -hold_margin 8
 eco::buffer_slew_violators BUFx4_ASAP7_75t_R
