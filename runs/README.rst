@@ -301,14 +301,26 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 0272bac
    * - top-route-7
      - tbin_top
-     - on the slice-eco-4 views with the whole outline obstructed; routed, no ECO or sign-off yet
-     - +70.9 at global route
-     - 0 at global route
-     - +9.4 at global route
+     - on the slice-eco-4 views with the whole outline obstructed; ECO routing every net again, GDS;
+       whole sign-off run: SIGNOFF FAIL (macros row to remove, exceptions read mid-edit), open ir,
+       drc, lvs, slack, electrical
+     - -13.9 (sign-off)
+     - -0.014 ns (sign-off)
+     - -4.1 (sign-off, SS; -12.8 at FF)
+     - 0
+     - 0 router violations; DRC fails V7.M7.EN.1 only
+     - 4,534 (sign-off)
+     - 0272bac
+   * - slice-route-9
+     - tbin_slice
+     - M6 straps spread over the pitch; routed, ECO; sign-off stopped on setup
+     - -11.2 (sign-off, stopped)
+     - -0.246 ns (sign-off)
+     - not reached
      - 0
      - 0 router violations
      - not recorded
-     - 0272bac
+     - ab1413f
    * - top-trunk-probe-1
      - tbin_top
      - probe: global route of top-route-7's tree with other M6 strap spacing, derating and options

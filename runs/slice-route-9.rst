@@ -1,0 +1,55 @@
+slice-route-9: the slice with its M6 straps spread over the pitch
+=================================================================
+
+This run rebuilds the slice from its power grid on the flow of commit 9cfcc21, which places each
+M6 ground strap half a pitch (2.7 um) from its power strap and leaves M6 underated in global
+routing, the fix that slice-trunk-probe-1 found for the clock trunk. Synthesis and the floorplan
+were unchanged and were not rerun. The run shared the machine with the top's ECO and sign-off, so
+its times are longer than those of slice-route-8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice-route-9
+     - slice-route-8
+   * - placement, setup WNS and TNS
+     - +2.1 ps, 0
+     - -3.0 ps, -6.5 ps
+   * - clock tree, setup and hold WNS
+     - +0.1 ps, +8.0 ps
+     - not recorded
+   * - global route, overflow, wire length
+     - 0, 391,507 um (M6 11.2% used)
+     - 0, 395,531 um (M6 12.3% used)
+   * - detailed route, violations after each iteration
+     - 13,452, 2,230, 1,716, 44, 0 (64 min, 6 threads)
+     - 13,200 ... 24, 0
+   * - clock trunk below M5 beyond pin access, routed database
+     - 171 segments, 86.4 um
+     - 250 segments, 325.3 um
+   * - clock trunk below M5 after the ECO
+     - 178 segments, 93.9 um
+     - 246 segments, 326.2 um (slice-eco-4)
+
+The trunk's wire below M5 fell to just over a quarter. What is left lies within a few microns of
+the pins of the trunk's buffers and clock gates (up to 3.8 um on M4), where the detailed router
+leaves the guide's layers to reach a pin; global routing no longer takes a trunk net off M5 and
+M6. The report counts as pin access only wire within 0.5 um of a pin, less than one routing cell.
+
+ECO
+---
+
+The ECO stage repaired 17 slew violations (30 buffers) and 20 hold endpoints (24 buffers), found
+no setup violation on the parasitics of the routed database, buffered 34 pins over the slew limit,
+and routed all 43,594 signal nets again to no violation (13,513, 2,243, 1,579, 35, 0; 50 minutes).
+A sign-off run on that database was stopped after its first 21 checks, since one had failed::
+
+    FAIL  slack        35 of 36 items passed, 191 s
+            fail setup/func/SS: -0.011184 ns (at least 0), u_manager/link_old[0]$_DFFE_PP_/QN to
+            u_manager/chunk_next[496]$_DFFE_PP_/D; 44 of 11669 endpoints miss, by 0.2455 ns in all
+
+lvs, macros, electrical, power, exceptions, routing and bench passed before it was stopped; drc,
+ir, mutants, coverage and gatesim did not run. Routing every net again moved setup by about 12 ps
+on the bucket manager's chunk table, where slice-eco-4 had kept +0.6 ps. The ECO now repairs setup
+with 15 ps to spare (commit 5089134), and the ECO stage runs again on the same routed database.
