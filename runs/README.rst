@@ -321,6 +321,17 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 0 router violations
      - not recorded
      - ab1413f
+   * - slice-eco-5
+     - tbin_slice
+     - slice-route-9 with the ECO repairing setup with 15 ps to spare; whole sign-off run: SIGNOFF
+       FAIL on setup alone
+     - -15.3 (sign-off)
+     - -0.074 ns (sign-off)
+     - +5.0 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 5,826.8 (sign-off)
+     - ab1413f
    * - top-trunk-probe-1
      - tbin_top
      - probe: global route of top-route-7's tree with other M6 strap spacing, derating and options

@@ -1,17 +1,17 @@
 name,figure,value
 tbin_slice,bench_slice_inserts_per_cycle_rotation,1
-tbin_slice,cell_area_um2,5877.61
+tbin_slice,cell_area_um2,5826.77
 tbin_slice,core_area_um2,15217.5
 tbin_slice,die_area_um2,15757.6
 tbin_slice,excepted_endpoints,0
 tbin_slice,exceptions,2
-tbin_slice,hold_slack_ns,0.005821
+tbin_slice,hold_slack_ns,0.005046
 tbin_slice,period_ns,1.25
-tbin_slice,power_mw,33.7566
-tbin_slice,setup_slack_ns,0.000619
+tbin_slice,power_mw,33.7439
+tbin_slice,setup_slack_ns,-0.015344
 tbin_slice,synth_cells,40995
 tbin_slice,timed_endpoints,23548
-tbin_slice,wire_length_um,310858
+tbin_slice,wire_length_um,308152
 tbin_top,bench_inserts_per_cycle,4
 tbin_top,bench_inserts_per_cycle_rotation,4
 tbin_top,bench_resolve_latency_cycles,10

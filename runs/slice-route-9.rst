@@ -52,4 +52,46 @@ A sign-off run on that database was stopped after its first 21 checks, since one
 lvs, macros, electrical, power, exceptions, routing and bench passed before it was stopped; drc,
 ir, mutants, coverage and gatesim did not run. Routing every net again moved setup by about 12 ps
 on the bucket manager's chunk table, where slice-eco-4 had kept +0.6 ps. The ECO now repairs setup
-with 15 ps to spare (commit 5089134), and the ECO stage runs again on the same routed database.
+with 15 ps to spare (commit 5089134), and the ECO stage ran again on the same routed database.
+
+slice-eco-5
+-----------
+
+The second ECO (commit 5089134) found 122 endpoints under the 15 ps margin, resized 16 cells
+(2 up, 14 to a faster threshold voltage) and could do no more on the chunk table's paths; it
+repaired 17 slew violations and 20 hold endpoints and routed every net again to no violation
+(13,656, 2,286, ..., 1, 1, 0). The whole sign-off run ended in SIGNOFF FAIL on slack alone::
+
+    fail setup/func/SS: -0.015344 ns (at least 0), u_manager/link_old[0]$_DFFE_PP_/QN to
+    u_manager/chunk_next[491]$_DFFE_PP_/D; 17 of 11669 endpoints miss, by 0.07394 ns in all
+    SIGNOFF FAIL tbin_slice (not signed off): 27 passed; failed: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-eco-5
+     - slice-eco-4
+   * - setup WNS at SS, failing endpoints
+     - -15.3 ps, 17
+     - +0.6 ps, 0
+   * - hold WNS
+     - +5.0 ps (FF)
+     - +5.8 ps
+   * - static IR drop
+     - 0.46%
+     - within 0.5%
+   * - power
+     - 33.74 mW
+     - 33.76 mW
+   * - clock trunk below M5 beyond pin access
+     - 172 segments, 88.9 um
+     - 246 segments, 326.2 um
+
+Every other check passes, DRC, LVS and IR among them. The margin did not help, because repair
+finds no move on these paths once they are routed: the chunk table's next-chunk registers hang off
+one register each of the link walk, and their slack was already +0.1 ps at the clock tree and
++2.1 ps at placement. The spread straps changed the placement and routing enough to move these
+paths by about 15 ps either way. A fix belongs before routing (setup margin in the global-route
+stage's repair, or in placement), and has not been run. slice-eco-4 stays the signed-off slice,
+but the top from top-route-8 on is built over the spread straps of this one.
