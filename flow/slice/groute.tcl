@@ -30,7 +30,9 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose
 
 # Repair timing on global routes
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap
+# Keep 15 ps of setup in hand, since the ECO's repair finds no move on the chunk table's paths once they are
+# routed, and routing moved them by about 15 ps (slice-eco-5).
+repair_timing -setup -skip_pin_swap -setup_margin 15
 repair_timing -hold -hold_margin 10
 
 # Repair shift hold with scan_en held high
