@@ -34,11 +34,13 @@ set_routing_layers -signal M2-M8 -clock M6-M7
 source flow/top/route_derating.tcl
 global_route -start_incremental
 # Every net is routed again after repair, which moved hold at FF by up to 18 ps, setup by 14 ps and slew by up to
-# 100 ps on single nets in top-route-7, so setup and hold are repaired with 20 ps to spare and slew to 280 ps.
+# 100 ps on single nets in top-route-7, so setup is repaired with 20 ps to spare, hold with 10 and slew to 280 ps.
+# A hold margin of 20 ps took 3,236 buffers, nearly all on scan paths between neighbouring flops, and the spine's
+# global route then overflowed (top-route-8).
 set_max_transition 280 [current_design]
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 20
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
 eco::buffer_slew_violators BUFx4_ASAP7_75t_R
 
 # Legalize the new and resized cells and unroute every net
@@ -47,7 +49,8 @@ eco::buffer_slew_violators BUFx4_ASAP7_75t_R
 eco::legalize $before
 puts "eco: [llength [eco::moved $before]] cells new, resized or moved"
 eco::unroute_all
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+# Hand the few overflowing routing cells to detailed routing, as the global-route stage does.
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt -allow_congestion
 drop_power_layer_guides
 global_connect
 
