@@ -49,3 +49,19 @@ libraries file that each stage reads.
    * - global route: overflow, wire length, slew repair, setup and hold WNS
      - 0, 834,261 um, 47 nets (74 buffers), +47.7 ps, +10.0 ps
      - 0, not recorded, none, +70.9 ps, +9.4 ps
+   * - detailed route, violations after each iteration
+     - 15,547, 3,129, 2,206, 79, 10, 7, 7, 1 (eight iterations at 1), 0, after iteration 16
+     - 18,806 ... 2, 0 after iteration 11
+
+ECO
+---
+
+On its routed database the ECO read setup +38.1 ps and hold -4.6 ps before repair. The first ECO
+(commit 2b7fe1b) repaired hold with 20 ps to spare. That took 3,236 buffers at 3,176 endpoints,
+nearly all scan inputs fed from a neighbouring flop, whose hold slack lies between 10 and 20 ps,
+and the incremental global route then stopped::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The ECO now repairs hold with 10 ps to spare (92 endpoints, 97 buffers) and lets its incremental
+global route hand overflow to detailed routing, as the global-route stage does (commit 3f1d0ca).
