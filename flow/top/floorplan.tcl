@@ -96,9 +96,11 @@ puts [format "floorplan: spine from y %.3f to %.3f um (%.3f um)" $spine_low $spi
 # each north or scan input's own driver drove 120 um of M7 to its buffer, and 19 of them missed the slew limit
 # in top-route-7; a buffer at the pin drives that wire instead.
 set middle [expr {$die_width / 2}]
+# The rows at the die's edge are left out, since their outer rail lies on the edge and no via reaches it (the
+# bottom row of top-route-8 lost VSS on 354 pins).
 set north_edge [expr {$north_y + $slice_height}]
-set port_rows [list [list 0 $south_y [expr {$middle - 120}] [expr {$middle + 120}]] \
-  [list $north_edge $die_height [expr {$middle - 120}] [expr {$middle + 100}]]]
+set port_rows [list [list $row_height $south_y [expr {$middle - 120}] [expr {$middle + 120}]] \
+  [list $north_edge [expr {$die_height - $row_height}] [expr {$middle - 120}] [expr {$middle + 100}]]]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set low [ord::dbu_to_microns [$box yMin]]
