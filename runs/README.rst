@@ -342,6 +342,28 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - not run
      - n/a
      - 0272bac
+   * - slice-eco-6
+     - tbin_slice
+     - slice-route-10 (setup repaired with 15 ps to spare at global route) and its ECO; whole
+       sign-off run: SIGNOFF OPEN on setup alone
+     - -4.4 (sign-off)
+     - -0.029 ns (sign-off)
+     - +5.3 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 5,827.0 (sign-off)
+     - ab1413f
+   * - top-route-8
+     - tbin_top
+     - on the slice-eco-5 views with the grid, port-row, tap, trunk and fabric-order changes; ECO
+       routing every net again, GDS; whole sign-off run (see its record)
+     - setup met at every corner (sign-off)
+     - 0
+     - -5.1 (sign-off, SS; -8.4 at FF)
+     - 0
+     - 0 router violations
+     - not recorded
+     - 0272bac
 
 The slice RTL changed between its runs, so each row names the RTL it used. Rows that name a
 working tree ran on RTL between two commits.

@@ -1,30 +1,30 @@
 name,figure,value
 tbin_slice,bench_slice_inserts_per_cycle_rotation,1
-tbin_slice,cell_area_um2,5826.77
+tbin_slice,cell_area_um2,5827.01
 tbin_slice,core_area_um2,15217.5
 tbin_slice,die_area_um2,15757.6
 tbin_slice,excepted_endpoints,0
 tbin_slice,exceptions,2
-tbin_slice,hold_slack_ns,0.005046
+tbin_slice,hold_slack_ns,0.005324
 tbin_slice,period_ns,1.25
-tbin_slice,power_mw,33.7439
-tbin_slice,setup_slack_ns,-0.015344
+tbin_slice,power_mw,33.7422
+tbin_slice,setup_slack_ns,-0.004374
 tbin_slice,synth_cells,40995
 tbin_slice,timed_endpoints,23548
-tbin_slice,wire_length_um,308152
+tbin_slice,wire_length_um,308081
 tbin_top,bench_inserts_per_cycle,4
 tbin_top,bench_inserts_per_cycle_rotation,4
 tbin_top,bench_resolve_latency_cycles,10
-tbin_top,cell_area_um2,4534.41
+tbin_top,cell_area_um2,4754.26
 tbin_top,core_area_um2,168628
 tbin_top,die_area_um2,168628
 tbin_top,excepted_endpoints,436
 tbin_top,exceptions,22
-tbin_top,hold_slack_ns,-0.012766
+tbin_top,hold_slack_ns,-0.008415
 tbin_top,max_delays_ns,2.25
 tbin_top,period_ns,1.25
-tbin_top,power_mw,288.936
-tbin_top,setup_slack_ns,-0.013907
+tbin_top,power_mw,288.11
+tbin_top,setup_slack_ns,0.042736
 tbin_top,synth_cells,16224
 tbin_top,timed_endpoints,24270
-tbin_top,wire_length_um,786092
+tbin_top,wire_length_um,785238

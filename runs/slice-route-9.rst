@@ -95,3 +95,19 @@ one register each of the link walk, and their slack was already +0.1 ps at the c
 paths by about 15 ps either way. A fix belongs before routing (setup margin in the global-route
 stage's repair, or in placement), and has not been run. slice-eco-4 stays the signed-off slice,
 but the top from top-route-8 on is built over the spread straps of this one.
+
+slice-route-10 and slice-eco-6
+------------------------------
+
+The slice ran again from global routing with setup repaired to 15 ps to spare there (commit
+3b0f104), where cells can still move. Detailed routing went 13,679, 2,087, 1,825, 51, 0, and the
+ECO routed every net again to no violation (13,559, 2,044, 1,578, 36, 1, 1, 0). The whole sign-off
+run ends in SIGNOFF OPEN, with every check passing but setup::
+
+    fail setup/func/SS: -0.004374 ns (at least 0), u_manager/link_old[0]$_DFFE_PP_/QN to
+    u_manager/chunk_next[201]$_DFFE_PP_/D; 12 of 11669 endpoints miss, by 0.02863 ns in all
+    SIGNOFF OPEN tbin_slice (not signed off): 27 passed; open: slack
+
+Setup moved from -15.3 ps on 17 endpoints to -4.4 ps on 12, on the same chunk-table paths. Hold
++5.3 ps, IR drop 0.46%, 33.74 mW. The top of top-route-8 was built and signed off on the views of
+slice-eco-5, not on these.

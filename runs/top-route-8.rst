@@ -65,3 +65,55 @@ and the incremental global route then stopped::
 
 The ECO now repairs hold with 10 ps to spare (92 endpoints, 97 buffers) and lets its incremental
 global route hand overflow to detailed routing, as the global-route stage does (commit 3f1d0ca).
+
+The second ECO inserted 84 slew buffers and 97 hold buffers at 92 endpoints (setup +38.1 ps and
+hold -4.6 ps before repair), routed all 33,059 nets again and ended on no violation after 23
+iterations (15,616, 3,159, 2,372, 97, 11, ..., 1, 0), in 72 minutes. Finish placed 114,142 fill
+cells.
+
+Sign-off
+--------
+
+The whole run (with slice_views and slice_report set to slice-eco-5's) ends in::
+
+    SIGNOFF FAIL tbin_top (not signed off): 22 passed; failed: grid, drc, levels; open: ir, lvs, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-route-8
+     - top-route-7
+   * - drc
+     - no marker; only the pending row is left to remove (V7 fixed)
+     - V7.M7.EN.1 x10
+   * - lvs
+     - wells pass (the slice's tap master at the top); VSS open at the bottom row
+     - 2,904 n-wells without a tap
+   * - grid
+     - 354 VSS pins cut off: the port row at y 0 to 0.27 um has its VSS rail on the die edge,
+       where no via reaches it
+     - passes
+   * - ir
+     - VDD 1.58% (passes 2.0%); VSS not judged, since VSS is not in one piece
+     - 3.19% VDD, 3.39% VSS
+   * - slack
+     - setup met (+42.7 ps); hold -5.1 ps at SS (4 endpoints, scan_in[168]), -8.4 ps at FF (25,
+       intake ports)
+     - setup -13.9 ps; hold -4.1 ps SS, -12.8 ps FF
+   * - electrical
+     - 4 pins over 320 ps at SS, in u_apb (350.6 ps)
+     - 20 pins, port inputs
+   * - levels
+     - slice-eco-5's report says FAIL
+     - passes (slice-eco-4)
+
+The floorplan now leaves the edge rows out (commit after 3f1d0ca), which mends grid, the VSS open
+and lets the VSS drop be judged; not run yet. Own checks on this top with slice-eco-5: clock trunk
+below M6 788 segments, 323.9 um (759.1 um on top-route-7); padding 0, reserved tracks 0; fabric bus
+in bit order (pin-order-fabric passes). They also show a regression: gpu_clk skew across the
+hierarchy 176.5 ps at slow and 152.0 ps at fast (81.4 and 69.2 on top-route-7), and flat timing
+hold -27.7 ps at slow and -12.5 ps at fast, setup -15.3 ps at slow (the slice's own chunk-table
+miss). The tree put nine delay buffers at the register tree's root, which began 184.4 ps before
+the slices (95.6 ps in top-route-7), and its top registers spread from 245 to 668 ps; the cause
+of the earlier register tree was not found.
