@@ -43,8 +43,8 @@ proc eco::slew_violator_loads {} {
 }
 
 # Upsize the small buffers that drive slew violators
-# A port buffer in an edge row drives 120 um of M7 to the spine. A buffer inserted halfway would stand over a
-# slice, where there are no rows, so the driver itself is made stronger.
+# A port buffer in an edge row drives about 120 um of M3 down a channel between slices to the spine, and a
+# stronger driver serves it better than a second buffer in the narrow channel.
 proc eco::upsize_slew_drivers {buffer_cell} {
   set count 0
   set done {}
@@ -61,19 +61,110 @@ proc eco::upsize_slew_drivers {buffer_cell} {
   return $count
 }
 
-proc eco::buffer_slew_violators {buffer_cell} {
-  puts "eco: [llength [eco::slew_violators]] pins over the slew limit after repair"
+# Buffer each slew violator halfway between its driver and the load
+# With a height, only loads at least that far above or below their driver pin (in um) are buffered.
+proc eco::buffer_slew_violators {buffer_cell prefix {min_height 0}} {
+  puts "eco: [llength [eco::slew_violators]] pins over the slew limit"
   set count 0
   foreach {pin_name iterm driver} [eco::slew_violator_loads] {
-    set from [[$driver getInst] getBBox]
-    set to [[$iterm getInst] getBBox]
-    set x [ord::dbu_to_microns [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4}]]
-    set y [ord::dbu_to_microns [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4}]]
+    lassign [$driver getAvgXY] found from_x from_y
+    lassign [$iterm getAvgXY] found to_x to_y
+    set height [ord::dbu_to_microns [expr {abs($from_y - $to_y)}]]
+    if {$height < $min_height} continue
+    set x [ord::dbu_to_microns [expr {($from_x + $to_x) / 2}]]
+    set y [ord::dbu_to_microns [expr {($from_y + $to_y) / 2}]]
     incr count
     insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin_name] -location [list $x $y] \
-      -buffer_name eco_slew_buf_$count -net_name eco_slew_net_$count
-    puts "eco: buffered $pin_name at $x $y"
+      -buffer_name ${prefix}_buf_$count -net_name ${prefix}_net_$count
+    puts [format "eco: buffered %s at %.1f %.1f (%.1f um above or below its driver)" $pin_name $x $y $height]
   }
+  return $count
+}
+
+# Delay the clock gates whose registers are early
+# Each gate's registers are grouped by walking up their clock net through buffers and inverters. A gate whose
+# earliest register lies more than the window before the latest register of the clock gets delay buffers
+# beside it, in front of its clock pin, until its earliest register is inside the window.
+proc eco::gate_of_register {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc eco::register_latencies {clock corner} {
+  set latencies {}
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin corners} [dict get $all $clock] {
+    dict set latencies [sta::sta_to_db_pin $pin] [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  return $latencies
+}
+
+# The arrival of a clock's rise at a pin at one corner, in ps
+proc eco::clock_arrival {pin clock corner} {
+  # Bring the timing up to date first, since arrivals are read from the timing graph
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+}
+
+# New nets have no extracted wire, and the net that loses the gate's clock pin loses its parasitics, so the
+# timer is asked only for the first buffer's own delay, and the rest of the chain is counted from it.
+proc eco::delay_early_gates {clock corner window buffer_cell {max_steps 8}} {
+  set latencies [eco::register_latencies $clock $corner]
+  set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+  set earliest [tcl::mathfunc::min {*}[dict values $latencies]]
+  set floor [expr {$latest - $window}]
+  puts [format "eco: %s registers at %s from %.1f to %.1f ps, gates raised to %.1f ps" $clock $corner $earliest \
+    $latest $floor]
+  set gates {}
+  dict for {iterm latency} $latencies {
+    set gate [eco::gate_of_register $iterm]
+    if {$gate ne ""} {
+      dict lappend gates [$gate getName] [dict get $latencies $iterm]
+    }
+  }
+  set count 0
+  dict for {gate_name group} $gates {
+    set group_earliest [tcl::mathfunc::min {*}$group]
+    if {$group_earliest >= $floor} continue
+    set gate [[ord::get_db_block] findInst $gate_name]
+    lassign [$gate getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set clock_pin [get_pins $gate_name/CLK]
+    set steps 1
+    for {set step 1} {$step <= $steps} {incr step} {
+      incr count
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+        -location $location -buffer_name eco_gate_delay_$count -net_name eco_gate_delay_net_$count
+      # The buffer and net names get a number appended, so the buffer is found from the gate's pin.
+      set net [[$gate findITerm CLK] getNet]
+      $net setSigType CLOCK
+      set buffer [[$net getFirstOutput] getInst]
+      if {$step == 1} {
+        set delay [expr {[eco::clock_arrival $clock_pin $clock $corner]
+          - [eco::clock_arrival [get_pins [$buffer getName]/A] $clock $corner]}]
+        set steps [expr {min($max_steps, int(ceil(($floor - $group_earliest) / $delay)))}]
+      }
+    }
+    puts [format "eco: %d delay buffers of %.1f ps before %s, whose registers started at %.1f ps" $steps $delay \
+      $gate_name $group_earliest]
+  }
+  puts "eco: $count gate delay buffers"
   return $count
 }
 

@@ -42,7 +42,7 @@ repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 15
 # Hold inside the slice reads a few ps worse in flat timing across the hierarchy than alone, so repair keeps 8 ps.
 repair_timing -hold -hold_margin 8
-eco::buffer_slew_violators BUFx4_ASAP7_75t_R
+eco::buffer_slew_violators BUFx4_ASAP7_75t_R eco_slew
 
 # Legalize the new and resized cells and unroute every net
 # Routed again only around the repairs, the slice's router stayed at 692 violations for 60 iterations

@@ -33,18 +33,32 @@ set before [eco::snapshot]
 set_routing_layers -signal M2-M8 -clock M6-M7
 source flow/top/route_derating.tcl
 global_route -start_incremental
-# Every net is routed again after repair, which moved hold at FF by up to 18 ps, setup by 14 ps and slew by up to
-# 100 ps on single nets in top-route-7, so setup is repaired with 20 ps to spare, hold with 10 and slew to 280 ps.
-# A hold margin of 20 ps took 3,236 buffers, nearly all on scan paths between neighbouring flops, and the spine's
-# global route then overflowed (top-route-8).
-set_max_transition 280 [current_design]
+
+# Delay the clock gates whose registers arrive early
+# On top-route-9 the top's gated branches spread over 108 ps at SS on the routed database, from gate clock pins
+# that the tree builder had balanced on estimated wires, and set gpu_clk skew across the hierarchy to 108.2 ps.
+# The window leaves room for the slices' own spread and for the change when every net is routed again.
+eco::delay_early_gates gpu_clk slow 75 BUFx2_ASAP7_75t_R
+
+# Every net is routed again after repair, which moved hold at FF by up to 18 ps and setup by 14 ps in
+# top-route-7, so setup is repaired with 20 ps to spare and hold with 10. A hold margin of 20 ps took 3,236
+# buffers, nearly all on scan paths between neighbouring flops, and the spine's global route then overflowed
+# (top-route-8).
+# Slew is repaired to 250 ps. Routed again, the APB inputs of top-route-9 gained 38% of capacitance from new
+# neighbours in their channel and went from 257 to 355 ps.
+set_max_transition 250 [current_design]
 repair_design
 # Upsize the weak drivers of slew violators before setup repair, which times the new sizes on the extracted
-# wires. top-route-8 left four APB inputs at 350 ps behind BUFx2 port buffers.
+# wires.
 eco::upsize_slew_drivers BUFx6f_ASAP7_75t_L
+# Buffer the nets that cross a row of slices above 200 ps halfway, in the channel rows. They run on M3 in the
+# channels, where a 160 um net of top-route-9 went from 208 to 331 ps when routed again.
+set_max_transition 200 [current_design]
+eco::buffer_slew_violators BUFx4_ASAP7_75t_R eco_channel 50
+set_max_transition 250 [current_design]
 repair_timing -setup -skip_pin_swap -setup_margin 20
 repair_timing -hold -hold_margin 10
-eco::buffer_slew_violators BUFx4_ASAP7_75t_R
+eco::buffer_slew_violators BUFx4_ASAP7_75t_R eco_slew
 
 # Legalize the new and resized cells and unroute every net
 # Routed again only around the repairs, the top's router stopped on a pin without access point in its third

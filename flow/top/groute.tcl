@@ -41,7 +41,7 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose -allow
 # Routes longer than the placement's estimates, across the spine to the slice pins, pushed nets over the slew limit
 # that nothing repaired before the ECO.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 10
 detailed_placement

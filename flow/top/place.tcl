@@ -42,9 +42,11 @@ scan::stitch $scan_ports 400 {*_sync/meta*} $build/scan_chains.txt
 global_connect
 
 # Buffer ports and repair slew, capacitance and fanout
+# Slew is repaired to 80% of the limit. On top-route-9, the routed APB inputs carried 38% more coupling capacitance
+# after the ECO had routed every net again than before it, and reached 355 ps at sign-off from 224 ps estimated here.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin 20
 
 # Legalize
 detailed_placement
@@ -57,7 +59,7 @@ repair_timing -setup -skip_pin_swap
 # Repair the nets that legalization stretched
 # Port buffers move from the die edge into the spine rows, which lengthens their nets after the first repair.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose
