@@ -5,6 +5,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 read_db $build/6_final.odb
 source flow/slice/libraries.tcl
 source flow/slice/settings.tcl
+source flow/slice/write_stage.tcl
 
 # Keep the padding of clock gates and wide cells through legalisation
 source flow/common/padding.tcl
@@ -58,12 +59,5 @@ eco::route $build/eco_drc.rpt
 # Fill again and connect supplies
 fill::place
 
-# Write the database before extraction, which drops the router's patches
-write_db $build/6_eco_route.odb
-write_def $build/6_eco_route.def
-write_verilog $build/6_eco_route.v
-
-# Extract parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_eco_route.spef
+# Write the stage and extract its parasitics
+write_slice_stage 6_eco_route

@@ -77,16 +77,16 @@ SLICE_LEFS := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_PLATFORM)/lef/fakeram_256x64.lef
 SLICE_CELL_GDS := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 slice-final: slice-route
-	$(call slice_stage,finish,$(SLICE_BUILD)/6_route.odb flow/slice/finish.tcl flow/common/fill.tcl \
+	$(call slice_stage,finish,$(SLICE_BUILD)/6_route.odb flow/slice/finish.tcl flow/slice/write_stage.tcl flow/common/fill.tcl \
 	  $(SLICE_COMMON),6_final.odb,slow fast)
 
 # ECO on the routed database, then GDS
 slice-eco: slice-final
-	$(call slice_stage,eco,$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef flow/slice/eco.tcl flow/common/eco.tcl flow/common/padding.tcl \
+	$(call slice_stage,eco,$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef flow/slice/eco.tcl flow/slice/write_stage.tcl flow/common/eco.tcl flow/common/padding.tcl \
 	  flow/common/port_nets.tcl flow/common/fill.tcl $(SLICE_COMMON) $(SLICE_SDC) flow/sdc/tbin_slice_scan_off.sdc,6_eco_route.odb,\
 	  slow fast,\
 	  $(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS))
-	$(call slice_stage,vt,$(SLICE_BUILD)/6_eco_route.odb $(SLICE_BUILD)/6_eco_route.spef flow/slice/vt.tcl flow/common/eco.tcl \
+	$(call slice_stage,vt,$(SLICE_BUILD)/6_eco_route.odb $(SLICE_BUILD)/6_eco_route.spef flow/slice/vt.tcl flow/slice/write_stage.tcl flow/common/eco.tcl \
 	  $(SLICE_COMMON) $(SLICE_SDC) flow/sdc/tbin_slice_scan_off.sdc,6_eco.odb,slow fast)
 	$(SLICE_STAGE) slice-gds $(SLICE_STAMPS)/gds -in "$(SLICE_BUILD)/6_eco.def" -out "$(SLICE_BUILD)/6_eco.gds" -- \
 	  sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SLICE_PLATFORM)/KLayout/asap7.lyt \

@@ -5,6 +5,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 read_db $build/6_eco_route.odb
 source flow/slice/libraries.tcl
 source flow/slice/settings.tcl
+source flow/slice/write_stage.tcl
 source flow/common/eco.tcl
 set ::clock_tree_built 1
 read_sdc flow/sdc/tbin_slice_func.sdc
@@ -26,11 +27,5 @@ puts "vt: $swapped cells swapped to SLVT"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-write_db $build/6_eco.odb
-write_def $build/6_eco.def
-write_verilog $build/6_eco.v
-
-# Extract parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_eco.spef
+# Write the stage and extract its parasitics
+write_slice_stage 6_eco
