@@ -62,7 +62,8 @@ proc eco::upsize_slew_drivers {buffer_cell} {
 }
 
 # Buffer each slew violator halfway between its driver and the load
-# With a height, only loads at least that far above or below their driver pin (in um) are buffered.
+# With a height, only loads at least that far above or below their driver pin (in um) are buffered. The buffer
+# goes midway between the two cells' centres.
 proc eco::buffer_slew_violators {buffer_cell prefix {min_height 0}} {
   puts "eco: [llength [eco::slew_violators]] pins over the slew limit"
   set count 0
@@ -71,8 +72,10 @@ proc eco::buffer_slew_violators {buffer_cell prefix {min_height 0}} {
     lassign [$iterm getAvgXY] found to_x to_y
     set height [ord::dbu_to_microns [expr {abs($from_y - $to_y)}]]
     if {$height < $min_height} continue
-    set x [ord::dbu_to_microns [expr {($from_x + $to_x) / 2}]]
-    set y [ord::dbu_to_microns [expr {($from_y + $to_y) / 2}]]
+    set from [[$driver getInst] getBBox]
+    set to [[$iterm getInst] getBBox]
+    set x [ord::dbu_to_microns [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4}]]
+    set y [ord::dbu_to_microns [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4}]]
     incr count
     insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin_name] -location [list $x $y] \
       -buffer_name ${prefix}_buf_$count -net_name ${prefix}_net_$count
