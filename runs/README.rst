@@ -397,6 +397,17 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 0 router violations
      - not recorded
      - 0272bac
+   * - slice-rebuild-1
+     - tbin_slice
+     - ``make slice`` from synthesis in an empty build folder (flow of commit e85b196); whole
+       sign-off run: SIGNOFF PASS; netlist and views identical to slice-vt-1's
+     - +11.8 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 5,827 (sign-off)
+     - ab1413f
 
 The slice RTL changed between its runs, so each row names the RTL it used. Rows that name a
 working tree ran on RTL between two commits.
