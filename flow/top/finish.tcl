@@ -1,8 +1,8 @@
 # Transparency binner top final database
 
 source flow/top/libraries.tcl
-# The final database comes from the ECO unless TOP_FINISH_FROM names the routed database instead.
-open_top_stage [expr {[info exists ::env(TOP_FINISH_FROM)] ? $::env(TOP_FINISH_FROM) : "6_eco"}]
+# The final database comes from the VT swap after the ECO unless TOP_FINISH_FROM names another.
+open_top_stage [expr {[info exists ::env(TOP_FINISH_FROM)] ? $::env(TOP_FINISH_FROM) : "6_vt"}]
 set build $::env(TOP_BUILD)
 
 # Fill empty sites and connect the fill's supplies

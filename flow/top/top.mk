@@ -8,10 +8,10 @@ TOP_CPUS ?= 8-11
 TOP_ROUTE_THREADS ?= 8
 TOP_ROUTE_CPUS ?= 0-7
 # Router iterations of the detailed route and of the ECO (64 is the router's own limit), and the database that the
-# final stage starts from (6_eco, or 6_route to skip the ECO)
+# final stage starts from (6_vt after the ECO and its VT swap, or 6_route to skip both)
 TOP_ROUTE_END_ITER ?= 64
 TOP_ECO_END_ITER ?= $(TOP_ROUTE_END_ITER)
-TOP_FINISH_FROM ?= 6_eco
+TOP_FINISH_FROM ?= 6_vt
 TOP_PIN := taskset -c $(TOP_CPUS)
 TOP_SOURCES = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 TOP_SDC := flow/sdc/tbin_top_func.sdc flow/sdc/tbin_top_scan.sdc
@@ -90,12 +90,18 @@ top-route: top-cts
 	$(call top_stage,droute,$(TOP_BUILD)/5_3_global_route.odb flow/top/droute.tcl,6_route.odb,\
 	  $(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS),TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
 
-# Extraction and ECO on the routed database
+# Extraction, ECO and VT swap on the routed database
 top-eco: top-route
 	$(call top_stage,extract,$(TOP_BUILD)/6_route.odb flow/top/extract.tcl,6_route.spef)
 	$(call top_stage,eco,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef flow/top/eco.tcl flow/common/eco.tcl flow/common/padding.tcl \
 	  flow/top/constraints.tcl flow/top/route_derating.tcl /opt/signoff/sdc.tcl $(TOP_SDC) $(TOP_ECO_SLICE_LIBS),6_eco.odb,\
 	  $(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS),$(TOP_ECO_VIEW_ENV) TOP_ECO_END_ITER=$(TOP_ECO_END_ITER))
+	mkdir -p $(TOP_BUILD)/logs && $(TOP_STAGE) top-extract-eco $(TOP_STAMPS)/extract_eco \
+	  -in "$(TOP_BUILD)/6_eco.odb flow/top/extract.tcl flow/top/libraries.tcl" -out "$(TOP_BUILD)/6_eco.spef" -- \
+	  $(call top_openroad,,,$(TOP_ECO_VIEW_ENV) TOP_EXTRACT_FROM=6_eco) -log $(TOP_BUILD)/logs/extract_eco.log \
+	  flow/top/extract.tcl
+	$(call top_stage,vt,$(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef flow/top/vt.tcl flow/common/vt.tcl \
+	  flow/top/constraints.tcl /opt/signoff/sdc.tcl $(TOP_SDC) $(TOP_ECO_SLICE_LIBS),6_vt.odb,,,$(TOP_ECO_VIEW_ENV))
 
 # Final database and GDS
 top-final: $(if $(filter 6_route,$(TOP_FINISH_FROM)),top-route,top-eco)

@@ -1,0 +1,30 @@
+# Transparency binner top VT swap on the ECO database
+
+source flow/top/libraries.tcl
+source flow/common/vt.tcl
+open_top_stage 6_eco
+set build $::env(TOP_BUILD)
+
+# Read constraints against the built tree
+set ::clock_tree_built 1
+source flow/top/constraints.tcl
+set_propagated_clock [all_clocks]
+
+# Time on the ECO's extracted parasitics, read for each corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_eco.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Close the last hold misses without moving a wire
+# The ECO times its new nets without wires and then routes every net again, so top-route-10 left two hold
+# misses of 1 and 2 ps that only the extracted database shows. Hold is swapped to 5 ps, because the
+# project's extraction reads vias with less resistance than sign-off's.
+set swapped [eco::swap_vt_on_hold_paths 0.005]
+puts "vt: $swapped cells swapped to RVT"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+
+write_db $build/6_vt.odb
