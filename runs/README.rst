@@ -408,6 +408,17 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 0 router violations; DRC and LVS pass
      - 5,827 (sign-off)
      - ab1413f
+   * - top-route-10
+     - tbin_top
+     - rebuilt from the floorplan on the slice-vt-1 views with slew margins, clock-gate delays in
+       the ECO and the VT stage; whole sign-off run: SIGNOFF PASS
+     - +41.1 (sign-off)
+     - 0
+     - +3.2 (sign-off); -2.1 before the VT stage
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 4,706.6 (sign-off)
+     - 0272bac
 
 The slice RTL changed between its runs, so each row names the RTL it used. Rows that name a
 working tree ran on RTL between two commits.

@@ -1,5 +1,5 @@
 slice-rebuild-1: the slice rebuilt from synthesis in an empty build folder
-========================================================================
+==========================================================================
 
 slice-vt-1 was signed off on slice-eco-6's ECO database, which an earlier flow had made, so it was
 not known whether ``make slice`` from a clean checkout reaches the same result through the
