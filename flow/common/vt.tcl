@@ -2,57 +2,105 @@
 
 namespace eval eco {}
 
-# Swap the data cells of paths under the hold margin to RVT
-# RVT is the slowest flavour, and flavours share footprint and pins, so no wire moves. A path with no data cell
-# to slow, such as a scan connection from one register straight into the next, gets its launching register
-# swapped instead.
-proc eco::swap_vt_on_hold_paths {margin} {
+# Tell whether a cell drives a clock net
+proc eco::drives_clock {inst} {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Swap cells on the paths under the margin to another flavour, in rounds
+# A flavour of the same cell has the same footprint and pins, so the routed wires stay as they are and the
+# extracted parasitics still hold. The picker takes a path end and names its cells with their stems, the master
+# names without the flavour. Cells that drive a clock net keep their flavour, so the clock tree does not move.
+proc eco::swap_vt_in_rounds {delay margin picker flavour label} {
   set swapped 0
   for {set round 0} {$round < 10} {incr round} {
-    set path_ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
+    set path_ends [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $margin]
     if {[llength $path_ends] == 0} break
     set round_swaps 0
     foreach path_end $path_ends {
-      # Take the cells ahead of the capturing register, and the launching register apart
-      set insts {}
-      set launch ""
-      foreach pin [[$path_end path] pins] {
-        set inst [$pin instance]
-        if {$inst eq "NULL" || $inst in $insts} continue
-        if {[regexp {^(SDF|DFF)} [get_property $inst ref_name]] && $launch eq "" && ![llength $insts]} {
-          set launch $inst
-          continue
-        }
-        lappend insts $inst
-      }
-      set data [lrange $insts 0 end-1]
-      set candidates {}
-      foreach inst $data {
-        if {[regexp {_ASAP7_75t_(L|SL)$} [get_property $inst ref_name]]} {
-          lappend candidates $inst
-        }
-      }
-      if {![llength $candidates] && $launch ne ""} {
-        set candidates [list $launch]
-      }
-      foreach inst $candidates {
-        set master [get_property $inst ref_name]
-        if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem]} continue
-        set on_clock 0
-        foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
-          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            set on_clock 1
-          }
-        }
-        if {$on_clock} continue
-        puts "eco: [get_full_name $inst] $master to ${stem}R for hold at [get_full_name [get_property $path_end endpoint]]"
-        replace_cell [get_full_name $inst] ${stem}R
+      # A cell appears once for each of its pins on the path, and is swapped the first time only
+      foreach {inst stem} [$picker $path_end] {
+        if {[get_property $inst ref_name] eq "$stem$flavour"} continue
+        if {[get_lib_cells -quiet */$stem$flavour] eq "" || [eco::drives_clock $inst]} continue
+        puts "eco: [get_full_name $inst] [get_property $inst ref_name] to $stem$flavour at\
+          [get_full_name [get_property $path_end endpoint]]"
+        replace_cell [get_full_name $inst] $stem$flavour
         incr round_swaps
       }
     }
     incr swapped $round_swaps
-    puts "eco: hold VT round $round, [llength $path_ends] endpoints under [expr {$margin * 1000}] ps, $round_swaps cells to RVT"
+    puts "eco: $label round $round, [llength $path_ends] endpoints under [expr {$margin * 1000}] ps,\
+      $round_swaps cells to ${flavour}VT"
     if {$round_swaps == 0} break
   }
   return $swapped
+}
+
+# Name the RVT and LVT cells between the launching and the capturing register
+proc eco::setup_path_cells {path_end} {
+  set insts {}
+  set registers {}
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {$inst eq "NULL"} continue
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} [get_property $inst ref_name]]} {
+      lappend registers [llength $insts]
+    }
+    lappend insts $inst
+  }
+  if {[llength $registers] < 2} {
+    return {}
+  }
+  set cells {}
+  foreach inst [lrange $insts [expr {[lindex $registers 0] + 1}] [expr {[lindex $registers end] - 1}]] {
+    if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $inst ref_name] -> stem]} {
+      lappend cells $inst $stem
+    }
+  }
+  return $cells
+}
+
+# Name the LVT and SLVT cells ahead of the capturing register
+# A path with no such cell, such as a scan connection from one register straight into the next, names its
+# launching register instead.
+proc eco::hold_path_cells {path_end} {
+  set insts {}
+  set launch ""
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst in $insts} continue
+    if {[regexp {^(SDF|DFF)} [get_property $inst ref_name]] && $launch eq "" && ![llength $insts]} {
+      set launch $inst
+      continue
+    }
+    lappend insts $inst
+  }
+  set cells {}
+  foreach inst [lrange $insts 0 end-1] {
+    if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} [get_property $inst ref_name] -> stem]} {
+      lappend cells $inst $stem
+    }
+  }
+  if {![llength $cells] && $launch ne ""
+      && [regexp {^(.*_ASAP7_75t_)(L|SL)$} [get_property $launch ref_name] -> stem]} {
+    lappend cells $launch $stem
+  }
+  return $cells
+}
+
+# Swap the data cells of paths under the setup margin to SLVT
+# Flops, clock gates and macros keep their flavour, so hold does not move.
+proc eco::swap_vt_on_setup_paths {margin} {
+  return [eco::swap_vt_in_rounds max $margin eco::setup_path_cells SL VT]
+}
+
+# Swap the data cells of paths under the hold margin to RVT, the slowest flavour
+proc eco::swap_vt_on_hold_paths {margin} {
+  return [eco::swap_vt_in_rounds min $margin eco::hold_path_cells R "hold VT"]
 }

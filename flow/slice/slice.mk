@@ -86,7 +86,7 @@ slice-eco: slice-final
 	  flow/common/port_nets.tcl flow/common/fill.tcl $(SLICE_COMMON) $(SLICE_SDC) flow/sdc/tbin_slice_scan_off.sdc,6_eco_route.odb,\
 	  slow fast,\
 	  $(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS))
-	$(call slice_stage,vt,$(SLICE_BUILD)/6_eco_route.odb $(SLICE_BUILD)/6_eco_route.spef flow/slice/vt.tcl flow/slice/write_stage.tcl flow/common/eco.tcl \
+	$(call slice_stage,vt,$(SLICE_BUILD)/6_eco_route.odb $(SLICE_BUILD)/6_eco_route.spef flow/slice/vt.tcl flow/slice/write_stage.tcl flow/common/vt.tcl \
 	  $(SLICE_COMMON) $(SLICE_SDC) flow/sdc/tbin_slice_scan_off.sdc,6_eco.odb,slow fast)
 	$(SLICE_STAGE) slice-gds $(SLICE_STAMPS)/gds -in "$(SLICE_BUILD)/6_eco.def" -out "$(SLICE_BUILD)/6_eco.gds" -- \
 	  sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SLICE_PLATFORM)/KLayout/asap7.lyt \

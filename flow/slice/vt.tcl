@@ -6,7 +6,7 @@ read_db $build/6_eco_route.odb
 source flow/slice/libraries.tcl
 source flow/slice/settings.tcl
 source flow/slice/write_stage.tcl
-source flow/common/eco.tcl
+source flow/common/vt.tcl
 set ::clock_tree_built 1
 read_sdc flow/sdc/tbin_slice_func.sdc
 read_sdc flow/sdc/tbin_slice_scan_off.sdc
