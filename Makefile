@@ -67,15 +67,36 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 # The top's synthesis needs only the slice's ports, so it runs beside the slice's layout, and the slice's
 # sign-off runs beside the top's layout. Each level's own build runs one stage at a time (-j1), since its
-# views are not make prerequisites of its stages.
+# views are not make prerequisites of its stages. Once the top is built, its sign-off, the project's own checks
+# in three groups and the hand-off views run side by side, each group on a core of its own, and every group
+# runs to its end (-k). The netlists and parasitics that the flat timing and skew checks share are written
+# first, so that no two groups write them.
 signoff:
 	$(MAKE) -j2 -k signoff-slice-build top-synth
 	$(MAKE) -j2 -k signoff-slice-checks signoff-top-build
+	$(MAKE) OWN_CPUS=13 own-hierarchy-inputs
+	$(MAKE) -j5 -k signoff-top-checks signoff-own-function signoff-own-flat signoff-own-rules signoff-handoff
+
+signoff-top-checks:
 	signoff run signoff/tbin_top.toml --out $(SIGNOFF_OUT)/tbin_top
+
+signoff-own-function:
+	@echo "signoff: the project's own function and netlist checks"
 	$(MAKE) top-ci
-	@echo "signoff: the project's own checks"
-	$(MAKE) shift-sim-slice shift-sim-top fourstate own-sim-tests fabric-stages fabric-stages-test
-	$(MAKE) -k flat-timing hierarchy-skew clock-trunk-layers own-timing-tests final-rules
+	$(MAKE) SIMS_CPUS=12 FABRIC_CPUS=12 shift-sim-slice shift-sim-top fourstate own-sim-tests fabric-stages \
+	  fabric-stages-test
+
+signoff-own-flat:
+	@echo "signoff: the project's flat timing"
+	$(MAKE) -k OWN_CPUS=13 flat-timing
+
+signoff-own-rules:
+	@echo "signoff: the project's skew, trunk-layer and rule checks"
+	$(MAKE) -k OWN_CPUS=14 hierarchy-skew clock-trunk-layers own-timing-tests final-rules
+
+signoff-handoff:
+	@echo "signoff: the hand-off views"
+	$(MAKE) HANDOFF_CPUS=11 handoff
 
 # Rule reports on the final databases: padding at both levels and the reserved M7 tracks at the top
 # (the clock-trunk layers are in own_timing.mk). Every report runs, and the target fails if any failed.
@@ -99,7 +120,8 @@ signoff-slice-checks:
 signoff-top-build:
 	$(MAKE) -j1 top
 
-.PHONY: signoff signoff-slice-build signoff-slice-checks signoff-top-build final-rules
+.PHONY: signoff signoff-slice-build signoff-slice-checks signoff-top-build final-rules signoff-top-checks \
+  signoff-own-function signoff-own-flat signoff-own-rules signoff-handoff
 
 # Layout pictures
 # The top's picture takes the SRAM positions inside each slice from the slice database.
