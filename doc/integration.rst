@@ -6,8 +6,10 @@ Integration notes
 array. It contains eight placed copies of the hardened partition ``tbin_slice`` and 40
 ``fakeram_256x64`` SRAMs. Its ports and registers are specified in the Interface, and its
 floorplan, clocking and budgets in the Specification. Both levels pass the sign-off command
-(slice-vt-1 and top-route-10), but the design is not signed off, and every figure that still misses
-is listed under Open items.
+(slice-vt-1 and top-route-10, and again in the release run release-1, which rebuilt both final
+databases byte for byte), but the design is not signed off, and every figure that still misses is
+listed under Open items. The figures below name slice-vt-1 and top-route-10, and they are the
+release's figures too.
 
 Outline and placement
 =====================
@@ -178,8 +180,8 @@ Views
 databases, runs ``make pin-order-check`` and a check that holds the views against each other and
 against the sign-off configuration, and then writes ``manifest.txt``. The manifest names the
 hand-off run, the commit, the source databases and each file with its size, SHA-256 and the
-script that wrote it. The hand-off of top-route-10 with slice-vt-1 (run handoff-top-route-10,
-recorded with top-route-10) passed its view check.
+script that wrote it. The hand-off of release 1.0 is run release-1, written by ``make signoff``
+on the rebuilt final databases, and it passed its view check and the pin order check.
 
 ========  ==========================================================================================
 View      Contents
@@ -204,20 +206,19 @@ estimate.
 Open items
 ==========
 
-The whole sign-off run of top-route-10 gave SIGNOFF PASS, as the slice's run of slice-vt-1 did.
-The design is still not signed off, because the project's own clock-trunk layer reports fail at
-both levels and the two runs were made in steps rather than in one clean ``make signoff``. The
-items below stay open.
+The release run release-1, one ``make signoff`` from an empty build folder, gave SIGNOFF PASS at
+both levels, and every own check passed except the clock-trunk layer reports. The design is
+therefore not signed off, and the items below stay open. ``signoff run --release`` was not run.
 
 ==================  ===========================================================  ==================
 Item                Figure                                                       Run
 ==================  ===========================================================  ==================
-Clock trunk layers  Slice 176 segments below M5 beyond pin access (85.7 um).     slice-vt-1,
-                    Top 870 segments below M6 (392.3 um). Most lie within a few  top-route-10
+Clock trunk layers  Slice 176 segments below M5 beyond pin access (85.7 um).     release-1
+                    Top 870 segments below M6 (392.3 um). Most lie within a few
                     microns of pins, where the detailed router leaves the
                     guide's layers.
-Cell count          344,184 cells at synthesis and 377,053 placed, against       slice-vt-1,
-                    195,000.                                                     top-route-10
+Cell count          344,184 cells at synthesis and 377,053 placed, against       release-1
+                    195,000.
 Unsorted keys       0.140 inserts a cycle with 300 random keys on one 2x2        bench
                     block, against 4 in depth order.                             ``test=unsorted``
 ==================  ===========================================================  ==================
@@ -232,8 +233,8 @@ Target                    Result
 ``make model``            Runs the Murphi models of the bucket store, outside CI.
 ``make slice``            Builds ``tbin_slice`` from the RTL to GDS and writes its views.
 ``make top``              Builds ``tbin_top`` to GDS on the finished slice.
-``make signoff``          Rebuilds every level from a clean checkout and runs the sign-off and the
-                          project's own checks. It takes hours.
+``make signoff``          Rebuilds every level from a clean checkout and runs the sign-off, the
+                          project's own checks and ``make handoff``. It takes about five hours.
 ``make handoff``          Writes the views and the manifest of both levels from the final databases.
 ``make pin-order``        Writes the pin order files from the final databases, and
                           ``make pin-order-check`` compares the databases with them.

@@ -444,6 +444,18 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 0 router violations; DRC and LVS pass at both levels
      - 5,827 slice, 4,706.6 top (sign-off)
      - 0272bac
+   * - release-1
+     - both
+     - release run: ``make signoff`` on commit f0d83aa in an empty build folder, both levels to
+       GDS, SIGNOFF PASS at both, own checks and hand-off inside the target; final databases
+       identical to clean-1; trunk layers fail
+     - +11.8 slice, +41.1 top (sign-off)
+     - 0
+     - +5.3 slice, +3.2 top (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass at both levels
+     - 5,827 slice, 4,706.6 top (sign-off)
+     - 0272bac
 
 The slice RTL changed between its runs, so each row names the RTL it used. Rows that name a
 working tree ran on RTL between two commits.

@@ -69,17 +69,24 @@ top's verdict, before it reached them. They give:
      - pass in ``func`` and ``shift`` at slow and fast; setup +11.8 ps, hold +5.2 ps slow and
        +2.6 ps fast
    * - ``hierarchy-skew``
-     - 74.2 ps at slow, pass; the fast corner was still running when the checks were stopped
+     - pass; 74.2 ps at slow, 58.6 ps at fast (the fast corner in the second sitting)
    * - ``clock-trunk-layers``
      - fail; slice 176 segments (85.7 um) below M5, top 870 segments (392.3 um) below M6
    * - ``final-rules`` (padding at both levels, reserved M7 tracks)
      - pass; 0 padding misses, 0 shapes on reserved tracks
+   * - ``own-timing-tests`` (second sitting)
+     - pass; flat timing fails at 1000 ps (setup missed by 227.1 ps), the skew check fails with six
+       delay cells ahead of one slice (912.1 ps), the trunk check fails with a trunk on M3
+       (177 segments, 104.5 um)
 
-Not run
--------
+Second sitting
+--------------
 
-The fast corner of ``hierarchy-skew`` and ``own-timing-tests`` were stopped unfinished, so that the
-run could be recorded within its time.
+The fast corner of ``hierarchy-skew`` and ``own-timing-tests`` were stopped unfinished in the
+first sitting, so that the run could be recorded within its time. They were run afterwards on the
+same build folder from commit f0d83aa, whose timing scripts and test cases are those of bd4eba3
+(``make hierarchy-skew`` and ``make own-timing-tests``), and both pass. The slow corner of the skew
+check gave 74.2 ps again.
 
 What the run shows
 ------------------
@@ -88,5 +95,5 @@ A clean build of the current flow reproduces the signed-off slice and top byte f
 levels give SIGNOFF PASS in one ``make signoff`` from an empty build folder. The hand-edited stamps
 of top-route-10 (its record) did not hide a change: the clean run rebuilt those stages from
 scratch. The design is still not signed off, because the clock-trunk layer reports fail on both
-final databases and the cell count misses the plan (``signoff/pending``), and the target's own
-checks did not all run inside it.
+final databases and the cell count misses the plan (``signoff/pending``). The own checks ran by
+hand beside the target, not inside it.
