@@ -8,8 +8,8 @@ run that covers it. Runs of the top-level testbench are named by their plusarg (
 and so on), and runs of the slice testbench as slice runs. The Murphi models are run by
 ``make model``. Rows C2 to C4 and S1 were found later, by the models and by the first synthesis.
 Rows V1 to V9, in the second table, come from a later independent review of the plan as built,
-made from the Specification and the Interface. Where a row names slice-vt-1 or top-route-10, the release
-run release-1 rebuilt that database byte for byte and gave the same figures.
+made from the Specification and the Interface. Where a row names slice-vt-1 or top-route-10,
+the release run release-1 rebuilt that database byte for byte and gave the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -16,8 +16,8 @@ The slice went from synthesis to its views in 1 hour 25 minutes (06:51 to 08:16)
 floorplan to its final database in 3 hours 4 minutes (08:16 to 11:20). Detailed routing of the top
 took 82 minutes (15,484 violations to 0) and the ECO's routing 84 minutes (15,118, 3,541 ... 19 ...
 0). Every database of both levels, the final DEF, the netlists and the slice's Liberty and LEF
-views are byte-identical to those of clean-1, and so to slice-vt-1 and top-route-10. The slice's
-synthesis netlist differs from clean-1's only in the source paths of its attributes (the clone's
+views are byte-identical to those of clean-1, and so to slice-vt-1 and top-route-10. The two
+synthesis netlists differ from clean-1's only in the source paths of their attributes (the clone's
 folder), and the top's GDS only in the dates of its library and structure records.
 
 Sign-off
