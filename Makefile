@@ -69,7 +69,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # sign-off runs beside the top's layout. Each level's own build runs one stage at a time (-j1), since its
 # views are not make prerequisites of its stages. Once the top is built, its sign-off, the project's own checks
 # in three groups and the hand-off views run side by side, each group on a core of its own, and every group
-# runs to its end (-k). The netlists and parasitics that the flat timing and skew checks share are written
+# runs to its end (-k). A group's sub-makes run one target at a time (-j1), so that its checks do not share its
+# core or race on inputs that two of them write. The netlists and parasitics that the flat timing and skew checks share are written
 # first, so that no two groups write them.
 signoff:
 	$(MAKE) -j2 -k signoff-slice-build top-synth
@@ -82,21 +83,21 @@ signoff-top-checks:
 
 signoff-own-function:
 	@echo "signoff: the project's own function and netlist checks"
-	$(MAKE) top-ci
-	$(MAKE) SIMS_CPUS=12 FABRIC_CPUS=12 shift-sim-slice shift-sim-top fourstate own-sim-tests fabric-stages \
+	$(MAKE) -j1 top-ci
+	$(MAKE) -j1 SIMS_CPUS=12 FABRIC_CPUS=12 shift-sim-slice shift-sim-top fourstate own-sim-tests fabric-stages \
 	  fabric-stages-test
 
 signoff-own-flat:
 	@echo "signoff: the project's flat timing"
-	$(MAKE) -k OWN_CPUS=13 flat-timing
+	$(MAKE) -j1 -k OWN_CPUS=13 flat-timing
 
 signoff-own-rules:
 	@echo "signoff: the project's skew, trunk-layer and rule checks"
-	$(MAKE) -k OWN_CPUS=14 hierarchy-skew clock-trunk-layers own-timing-tests final-rules
+	$(MAKE) -j1 -k OWN_CPUS=14 hierarchy-skew clock-trunk-layers own-timing-tests final-rules
 
 signoff-handoff:
 	@echo "signoff: the hand-off views"
-	$(MAKE) HANDOFF_CPUS=11 handoff
+	$(MAKE) -j1 HANDOFF_CPUS=11 handoff
 
 # Rule reports on the final databases: padding at both levels and the reserved M7 tracks at the top
 # (the clock-trunk layers are in own_timing.mk). Every report runs, and the target fails if any failed.

@@ -330,6 +330,10 @@ test that predicts the count must use such entries.
 Throughput and latency
 ======================
 
+Each figure from here on names the run that made it. The release run, release-1, rebuilt the
+databases of slice-vt-1 and top-route-10 byte for byte, so a figure that names one of those runs is
+also the release's figure.
+
 Inserts
 -------
 
@@ -707,9 +711,7 @@ and each has several read and write ports. Each further pair of buffers adds onl
 
 The frozen RTL at ``OPEN_BUFFERS`` = 2 gives the counts below, taken from the sign-off runs that
 each row names. Placed counts are logic cells after the ECO, with buffers and clock-tree cells and
-without taps, decap and fill. The release run, release-1, rebuilt the databases of slice-vt-1
-and top-route-10 byte for byte, so every figure in this document that names one of those runs is
-also the release's figure.
+without taps, decap and fill.
 
 .. list-table::
    :header-rows: 1
