@@ -201,11 +201,30 @@ proc eco::moved {before} {
   return $moved
 }
 
-# Unroute every signal net
+# Hold a routed trunk fixed through an ECO
+# Every cell on a trunk net must be where it was routed, or its wire would no longer reach the pins.
+proc eco::keep_trunk {nets moved} {
+  set changed {}
+  foreach inst $moved { dict set changed [$inst getName] 1 }
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      error "eco: [$net getName] has no routed wire to keep"
+    }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        error "eco: [[$iterm getInst] getName] on trunk net [$net getName] was changed or moved by the ECO"
+      }
+    }
+    trunk::set_wire_type $net FIXED
+  }
+  puts "eco: [llength $nets] trunk nets kept as fixed wire"
+}
+
+# Unroute every signal net whose wire is not fixed
 proc eco::unroute_all {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} {
+    if {![$net isSpecial] && [$net getWireType] ne "FIXED"} {
       lappend nets $net
     }
   }

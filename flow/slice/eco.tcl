@@ -11,6 +11,7 @@ source flow/slice/write_stage.tcl
 source flow/common/padding.tcl
 padding::apply
 source flow/common/eco.tcl
+source flow/common/trunk.tcl
 source flow/common/port_nets.tcl
 source flow/common/fill.tcl
 set ::clock_tree_built 1
@@ -49,12 +50,18 @@ eco::buffer_slew_violators BUFx4_ASAP7_75t_R eco_slew
 # Routed again only around the repairs, the slice's router stayed at 692 violations for 60 iterations
 # (slice-eco-3). Routing every net again reached none in 41 minutes on 6 threads (slice-eco-4).
 eco::legalize $before
+
+# Keep the clock trunk's wire
+# Repair leaves clock nets alone and legalization moves only new and resized cells, so the trunk that the route
+# stages laid down stays connected and is held fixed while every other net is routed again.
+eco::keep_trunk [trunk::nets gpu_clk {}] [eco::moved $before]
 eco::unroute_all
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
 # Route the changed nets
 set_routing_layers -signal M2-M6 -clock M5-M6
 eco::route $build/eco_drc.rpt
+trunk::release
 
 # Fill again and connect supplies
 fill::place

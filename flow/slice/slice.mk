@@ -66,7 +66,11 @@ slice-cts: slice-place
 slice-route: slice-cts
 	$(call slice_stage,groute,$(SLICE_BUILD)/5_cts.odb flow/slice/groute.tcl flow/common/padding.tcl $(SLICE_COMMON) $(SLICE_SDC) \
 	  flow/sdc/tbin_slice_scan_off.sdc,6_1_groute.odb,slow fast)
-	$(call slice_stage,droute,$(SLICE_BUILD)/6_1_groute.odb flow/slice/droute.tcl flow/slice/libraries.tcl,6_route.odb,,\
+	$(call slice_stage,trunk,$(SLICE_BUILD)/6_1_groute.odb $(SLICE_BUILD)/6_1_groute.guide flow/slice/trunk.tcl \
+	  flow/common/trunk.tcl flow/common/eco.tcl flow/slice/libraries.tcl,6_1_trunk.odb,,\
+	  $(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS))
+	$(call slice_stage,droute,$(SLICE_BUILD)/6_1_trunk.odb $(SLICE_BUILD)/6_1_groute.guide flow/slice/droute.tcl \
+	  flow/common/trunk.tcl flow/slice/libraries.tcl,6_route.odb,,\
 	  $(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS))
 
 # Fill and GDS
@@ -83,7 +87,7 @@ slice-final: slice-route
 # ECO on the routed database, then GDS
 slice-eco: slice-final
 	$(call slice_stage,eco,$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef flow/slice/eco.tcl flow/slice/write_stage.tcl flow/common/eco.tcl flow/common/padding.tcl \
-	  flow/common/port_nets.tcl flow/common/fill.tcl $(SLICE_COMMON) $(SLICE_SDC) flow/sdc/tbin_slice_scan_off.sdc,6_eco_route.odb,\
+	  flow/common/trunk.tcl flow/common/port_nets.tcl flow/common/fill.tcl $(SLICE_COMMON) $(SLICE_SDC) flow/sdc/tbin_slice_scan_off.sdc,6_eco_route.odb,\
 	  slow fast,\
 	  $(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS))
 	$(call slice_stage,vt,$(SLICE_BUILD)/6_eco_route.odb $(SLICE_BUILD)/6_eco_route.spef flow/slice/vt.tcl flow/slice/write_stage.tcl flow/common/vt.tcl \

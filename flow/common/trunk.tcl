@@ -1,0 +1,223 @@
+# Clock trunk routing
+
+namespace eval trunk {}
+
+# Find the nets of each clock tree from its port to the last buffers
+# A net is trunk when every sink is a buffer, an inverter or a partition's clock pin. A register, memory or
+# clock-gate pin on a net makes it a leaf, and the tree goes on behind buffers and clock gates.
+proc trunk::nets {ports partitions} {
+  set block [ord::get_db_block]
+  set trunk {}
+  foreach port $ports {
+    set pending [list [[$block findBTerm $port] getNet]]
+    set seen {}
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] && [$master getName] in $partitions} continue
+        set cell [get_lib_cells -quiet */[$master getName]]
+        set repeater [expr {[llength $cell] && ([get_property [lindex $cell 0] is_buffer]
+          || [get_property [lindex $cell 0] is_inverter])}]
+        set gate [expr {[string match "ICG*" [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+        if {!$repeater} {
+          set leaf 1
+        }
+        if {$repeater || $gate} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+          }
+        }
+      }
+      if {!$leaf} {
+        lappend trunk $net
+      }
+    }
+  }
+  return $trunk
+}
+
+# Block the given layers everywhere except windows round the trunk's own pins
+# A window reaches along the layer's direction and only a little across it, so that a jog inside it stays within
+# the pin access that the clock-trunk layer rule allows. Each layer gets {reach across} in microns from windows.
+proc trunk::block {nets windows} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  set units [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach net $nets {
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set blockages {}
+  dict for {layer_name size} $windows {
+    set layer [$tech findLayer $layer_name]
+    set reach [expr {round([lindex $size 0] * $units)}]
+    set across [expr {round([lindex $size 1] * $units)}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set dx $reach
+      set dy $across
+    } else {
+      set dx $across
+      set dy $reach
+    }
+    set open {}
+    foreach pin $pins {
+      lassign $pin x0 y0 x1 y1
+      lappend open [list [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]]
+    }
+
+    # Cut the die into bands at every window edge and block each band between its windows
+    set edges [list [$die yMin] [$die yMax]]
+    foreach window $open { lappend edges [lindex $window 1] [lindex $window 3] }
+    set edges [lsort -integer -unique $edges]
+    for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+      set y0 [lindex $edges $i]
+      set y1 [lindex $edges [expr {$i + 1}]]
+      set spans {}
+      foreach window $open {
+        if {[lindex $window 1] < $y1 && [lindex $window 3] > $y0} {
+          lappend spans [list [lindex $window 0] [lindex $window 2]]
+        }
+      }
+      set x [$die xMin]
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span left right
+        if {$left > $x} { lappend blockages [odb::dbObstruction_create $block $layer $x $y0 $left $y1] }
+        if {$right > $x} { set x $right }
+      }
+      if {$x < [$die xMax]} { lappend blockages [odb::dbObstruction_create $block $layer $x $y0 [$die xMax] $y1] }
+    }
+  }
+  puts "trunk: [llength $pins] pin windows, [llength $blockages] blockages on [dict keys $windows]"
+  return $blockages
+}
+
+# Route the trunk alone and fix its wire
+# The detailed router has no layer range of its own for a net and leaves a clock net's guides near its pins where a
+# lower layer is shorter (trunk-probe-2). The trunk is therefore routed first, with every other net marked special
+# so that the router leaves it alone, and under blockages of the lower layers outside its pins' windows. Its wire is
+# then fixed, so that the route of the other nets goes round it.
+proc trunk::route_alone {nets guide_file trunk_guide_file windows drc_report {after_guides {}}} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach net $nets { dict set names [$net getName] 1 }
+  set others {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $names [$net getName]]} {
+      $net setSpecial
+      lappend others $net
+    }
+  }
+  puts "trunk: [llength $nets] trunk nets routed alone, [llength $others] other nets set aside"
+  set blockages [trunk::block $nets $windows]
+
+  # Give the router the trunk's guides only
+  set in [open $guide_file]
+  set out [open $trunk_guide_file w]
+  set name ""
+  while {[gets $in line] >= 0} {
+    if {$name eq ""} {
+      set name $line
+      set keep [dict exists $names $name]
+    }
+    if {$keep} { puts $out $line }
+    if {$line eq ")"} { set name "" }
+  }
+  close $in
+  close $out
+  read_guides $trunk_guide_file
+  eval $after_guides
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  eco::check_route $drc_report
+
+  # Put the other nets back and fix the trunk
+  foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+  foreach net $others { $net clearSpecial }
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      error "trunk: [$net getName] has no wire after routing"
+    }
+    trunk::set_wire_type $net FIXED
+  }
+}
+
+# Write a net's wire again with every path of the given type
+# The router takes a path as fixed only from the type inside the wire's encoding, which the net's own wire type
+# does not change. The decoder gives no patch sizes in Tcl, so they are read from the raw encoding, where each
+# patch is opcode 14 with its four offsets in order.
+proc trunk::set_wire_type {net type} {
+  set wire [$net getWire]
+  set patches {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      lappend patches [list [$wire getData $i] [$wire getData [expr {$i + 1}]] [$wire getData [expr {$i + 2}]] \
+        [$wire getData [expr {$i + 3}]]]
+    }
+  }
+
+  # Read the wire
+  set items {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set code [$decoder next]
+    switch -- $code \
+      $odb::dbWireDecoder_END_DECODE break \
+      $odb::dbWireDecoder_PATH { lappend items [list path [$decoder getLayer]] } \
+      $odb::dbWireDecoder_JUNCTION { lappend items [list junction [$decoder getJunctionValue]] } \
+      $odb::dbWireDecoder_RULE { lset items end end+1 [$decoder getRule] } \
+      $odb::dbWireDecoder_POINT { lappend items [list point [$decoder getJunctionId] {*}[$decoder getPoint]] } \
+      $odb::dbWireDecoder_POINT_EXT { lappend items [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]] } \
+      $odb::dbWireDecoder_VIA { lappend items [list via [$decoder getJunctionId] [$decoder getVia]] } \
+      $odb::dbWireDecoder_TECH_VIA { lappend items [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] } \
+      $odb::dbWireDecoder_RECT { lappend items [list rect] } \
+      $odb::dbWireDecoder_ITERM { lappend items [list iterm [$decoder getITerm]] } \
+      $odb::dbWireDecoder_BTERM { lappend items [list bterm [$decoder getBTerm]] } \
+      default { error "trunk: [$net getName] has wire code $code, which is not written again" }
+  }
+
+  # Write it again, mapping each junction to its new number
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set junctions {}
+  set patch 0
+  foreach item $items {
+    set rest [lassign $item kind]
+    switch -- $kind {
+      path { $encoder newPath [lindex $rest 0] $type {*}[lrange $rest 1 end] }
+      junction { $encoder newPath [dict get $junctions [lindex $rest 0]] $type {*}[lrange $rest 1 end] }
+      point { dict set junctions [lindex $rest 0] [$encoder addPoint {*}[lrange $rest 1 end]] }
+      via { dict set junctions [lindex $rest 0] [$encoder addVia [lindex $rest 1]] }
+      tech_via { dict set junctions [lindex $rest 0] [$encoder addTechVia [lindex $rest 1]] }
+      rect { $encoder addRect {*}[lindex $patches $patch]; incr patch }
+      iterm { $encoder addITerm [lindex $rest 0] }
+      bterm { $encoder addBTerm [lindex $rest 0] }
+    }
+  }
+  $encoder end
+  if {$patch != [llength $patches]} {
+    error "trunk: [$net getName] has [llength $patches] patches in its encoding and $patch in its wire"
+  }
+  $net setWireType $type
+}
+
+# Hand the trunk's wire back as ordinary routing once every net is routed
+proc trunk::release {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL" && [$net getWireType] eq "FIXED"} {
+      trunk::set_wire_type $net ROUTED
+      incr count
+    }
+  }
+  puts "trunk: $count fixed nets handed back as routed wire"
+}
