@@ -456,6 +456,30 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 0 router violations; DRC and LVS pass at both levels
      - 5,827 slice, 4,706.6 top (sign-off)
      - 0272bac
+   * - trunk-probe-3
+     - both
+     - probe: trunk routed alone with windows round its own pins, fixed, and the other nets routed
+       round it (slice); own-window passes, windows kept apart, and the top's trunk alone with M5
+       windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 router violations for the slice's trunk alone and the route round it; the other probes
+       stopped with violations (top: 6 after 63 iterations)
+     - n/a
+     - 0272bac
+   * - slice-route-10
+     - tbin_slice
+     - rebuilt from the global route with the trunk routed first (commit 01dcee5), ECO, VT, GDS,
+       views; whole sign-off: SIGNOFF FAIL on slew; trunk 17 segments (5.8 um) below M5
+     - +6.6 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 5,822.1 (sign-off)
+     - 0272bac
 
 The slice RTL changed between its runs, so each row names the RTL it used. Rows that name a
 working tree ran on RTL between two commits.
