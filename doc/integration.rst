@@ -214,11 +214,11 @@ therefore not signed off, and the items below stay open. ``signoff run --release
 Item                Figure                                                       Run
 ==================  ===========================================================  ==================
 Clock trunk layers  Slice 176 segments below M5 beyond pin access (85.7 um).     release-1,
-                    Top 870 segments below M6 (392.3 um). Most lie within a few  slice-route-10
+                    Top 870 segments below M6 (392.3 um). Most lie within a few  slice-route-11
                     microns of pins, where the detailed router leaves the
                     guide's layers. After the release the slice's flow routes
                     its trunk first, which leaves 17 segments (5.8 um) in
-                    slice-route-10. The top's flow does not do so yet.
+                    slice-route-11. The top's flow does not do so yet.
 Cell count          344,184 cells at synthesis and 377,053 placed, against       release-1
                     195,000.
 Unsorted keys       0.140 inserts a cycle with 300 random keys on one 2x2        bench

@@ -970,7 +970,7 @@ tracks are made as three grids of pitch 0.256 um at offsets 0.016, 0.080 and 0.1
 the grid at 0.208 um empty, and no M7 power shape or via pad sits on a reserved track. Clock
 trunks from the root to the last-level buffers run on M6 and M7 at the top and on M5 and M6 in a
 slice. The slice's flow routes its trunk alone before every other net, with M2 to M4 blocked
-outside windows round the trunk's pins, and holds that wire fixed through the ECO (slice-route-10).
+outside windows round the trunk's pins, and holds that wire fixed through the ECO (slice-route-11).
 
 Clock gates and cells with four or more inputs get one site (0.054 um) of placement padding on
 each side. About one cell in ten is of this kind, so padding adds about 1,700 x 2 x 0.0146 =

@@ -480,6 +480,18 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 0 router violations; DRC and LVS pass
      - 5,822.1 (sign-off)
      - 0272bac
+   * - slice-route-11
+     - tbin_slice
+     - slice-route-10's final database through the ECO again with its slew aim at 280 ps, VT, GDS,
+       views; whole sign-off: every check passed, the pending row of slice-route-10 left over;
+       trunk 17 segments (5.8 um) below M5
+     - +30.3 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 5,828.5 (sign-off)
+     - 0272bac
 
 The slice RTL changed between its runs, so each row names the RTL it used. Rows that name a
 working tree ran on RTL between two commits.

@@ -110,6 +110,6 @@ Not run
 
 The top's flow is unchanged. A probe of the top's trunk with the flow's procedures, the slice's
 windows on M2 to M4 and windows of 0.25 um both ways on M5 kept 6 to 14 router violations from the
-fifth iteration on and ended with 6 after 63 iterations (about 2 hours 40 minutes on four
-threads), so the route of the other nets round it was not run. The nets left below the layers in the slice
-use windows of other trunk nets' pins, as trunk-probe-2 found, and no probe above removed them.
+fifth iteration on and ended with 6 after 63 iterations (2 hours 48 minutes on four threads),
+so the route of the other nets round it was not run. The nets left below the layers in the slice use
+windows of other trunk nets' pins, as trunk-probe-2 found, and no probe above removed them.

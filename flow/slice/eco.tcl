@@ -31,8 +31,9 @@ foreach corner $corners {
 }
 
 # Hold slew under the sign-off's limit
-# The kit's Liberty allows more than the 320 ps that sign-off holds every pin to, so repair aims 20 ps lower.
-set_max_transition 300 [current_design]
+# The kit's Liberty allows more than the 320 ps that sign-off holds every pin to, so repair aims 40 ps lower. Routed
+# again round the fixed trunk, an 83-pin net that repair had left under 300 ps reached 332.7 ps (slice-route-10).
+set_max_transition 280 [current_design]
 
 # Repair slew, setup and hold on the routed design
 set before [eco::snapshot]
