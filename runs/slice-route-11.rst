@@ -4,8 +4,9 @@ slice-route-11: the ECO's slew aim at 280 ps
 slice-route-10 routed the slice's trunk first and kept it through the ECO, but its sign-off failed
 on slew: 17 pins at SS up to 332.7 ps, all loads of ``u_manager/net3803`` (83 pins), which the
 ECO's repair had left under its 300 ps aim and which grew when the ECO routed it again. This run
-lowers the ECO's aim to 280 ps (``flow/slice/eco.tcl``) and runs the ECO, VT, GDS and view stages
-again on the same ``6_final.odb``. Nothing before the ECO changed.
+lowers the ECO's aim to 280 ps (``flow/slice/eco.tcl``, committed as 120c0f4 after the run with
+the content it ran) and runs the ECO, VT, GDS and view stages again on the same ``6_final.odb``.
+Nothing before the ECO changed.
 
 At 280 ps the ECO found 33 pins over its aim and buffered them, among them the loads of
 ``net3803``::
