@@ -106,7 +106,7 @@ proc trunk::block {nets windows} {
 # lower layer is shorter (trunk-probe-2). The trunk is therefore routed first, with every other net marked special
 # so that the router leaves it alone, and under blockages of the lower layers outside its pins' windows. Its wire is
 # then fixed, so that the route of the other nets goes round it.
-proc trunk::route_alone {nets guide_file trunk_guide_file windows drc_report {after_guides {}}} {
+proc trunk::route_alone {nets guide_file trunk_guide_file windows drc_report} {
   set block [ord::get_db_block]
   set names {}
   foreach net $nets { dict set names [$net getName] 1 }
@@ -135,7 +135,6 @@ proc trunk::route_alone {nets guide_file trunk_guide_file windows drc_report {af
   close $in
   close $out
   read_guides $trunk_guide_file
-  eval $after_guides
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   eco::check_route $drc_report
 
