@@ -43,7 +43,7 @@ North  clocks and resets (4)       M7      0.128                   287.120 to 28
 North  APB (81)                    M7      0.128                   287.632 to 297.872
 North  sorted list (82)            M7      0.128                   331.920 to 342.288
 West   fabric in (513)             M4, M6  0.100 or more           118.800 to 157.840
-West   ``fab_rst_n``, ``fab_clk``  M4                              143.292, 144.012
+West   ``fab_rst_n``, ``fab_clk``  M4, M6                          143.292, 157.968
 East   fabric out (513)            M4, M6  0.100 or more           118.800 to 157.840
 South  scan (353)                  M7      0.128                   270.992 to 316.048
 =====  ==========================  ======  ======================  ==================
@@ -117,7 +117,7 @@ Clocks
 Clock    Period   Pin (``doc/pins/tbin_top.pins``)            Serves
 ======== ======== ========================================== ====================================
 gpu_clk  1.25 ns  North edge, M7, x 287.120 um (near middle) Everything except the fabric and APB
-fab_clk  1.0 ns   West edge, M4, y 144.012 um                The two fabric stages
+fab_clk  1.0 ns   West edge, M6, y 157.968 um                The two fabric stages
 pclk     10.0 ns  North edge, M7, x 287.376 um               The APB slave
 ======== ======== ========================================== ====================================
 
@@ -218,7 +218,9 @@ Clock trunk layers  Slice 176 segments below M5 beyond pin access (85.7 um).    
                     microns of pins, where the detailed router leaves the
                     guide's layers. After the release the slice's flow routes
                     its trunk first, which leaves 17 segments (5.8 um) in
-                    slice-route-11. The top's flow does not do so yet.
+                    slice-route-11. The top's flow now does so too, and a
+                    probe of it left 195 segments (63.5 um) on the top's
+                    route (trunk-probe-4). No full run has used it yet.
 Cell count          344,184 cells at synthesis and 377,053 placed, against       release-1
                     195,000.
 Unsorted keys       0.140 inserts a cycle with 300 random keys on one 2x2        bench

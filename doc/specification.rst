@@ -942,7 +942,7 @@ Pin edges
      - ``fab_in_valid``, ``fab_in_data``, ``fab_clk``, ``fab_rst_n``
      - 515
      - Fabric bus in bit order within the spine's height, 271 pins on M4 and 242 on M6, clear
-       of the spine's M6 power straps. ``fab_clk`` and ``fab_rst_n`` on M4.
+       of the spine's M6 power straps. ``fab_rst_n`` on M4, and ``fab_clk`` on M6 just above the bus.
    * - East
      - ``fab_out_valid``, ``fab_out_data``
      - 513
@@ -969,8 +969,10 @@ Every fourth M7 track over the whole outline is reserved for chip-level routes. 
 tracks are made as three grids of pitch 0.256 um at offsets 0.016, 0.080 and 0.144 um, leaving
 the grid at 0.208 um empty, and no M7 power shape or via pad sits on a reserved track. Clock
 trunks from the root to the last-level buffers run on M6 and M7 at the top and on M5 and M6 in a
-slice. The slice's flow routes its trunk alone before every other net, with M2 to M4 blocked
-outside windows round the trunk's pins, and holds that wire fixed through the ECO (slice-route-11).
+slice. Each level's flow routes its trunk alone before every other net, with the layers below the
+trunk's blocked outside windows round its pins, and holds that wire fixed through the ECO
+(slice-route-11, trunk-probe-4). At the top, ``fab_clk`` has its pin on M6, so that its trunk
+starts on its own layers.
 
 Clock gates and cells with four or more inputs get one site (0.054 um) of placement padding on
 each side. About one cell in ten is of this kind, so padding adds about 1,700 x 2 x 0.0146 =

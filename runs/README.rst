@@ -492,6 +492,18 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 0 router violations; DRC and LVS pass
      - 5,828.5 (sign-off)
      - 0272bac
+   * - trunk-probe-4
+     - tbin_top
+     - probe from release-1's global route: the top's trunk routed alone with wider windows and
+       ``fab_clk`` on M6, fixed, and every other net routed round it; the ECO's trunk handling on
+       that route; 195 trunk segments (63.5 um) below M6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 router violations for the trunk alone and for the route round it
+     - n/a
+     - 0272bac
 
 The slice RTL changed between its runs, so each row names the RTL it used. Rows that name a
 working tree ran on RTL between two commits.

@@ -202,22 +202,33 @@ proc eco::moved {before} {
 }
 
 # Hold a routed trunk fixed through an ECO
-# Every cell on a trunk net must be where it was routed, or its wire would no longer reach the pins.
-proc eco::keep_trunk {nets moved} {
-  set changed {}
-  foreach inst $moved { dict set changed [$inst getName] 1 }
+# Every cell on a trunk net must be where it was routed, or its wire would no longer reach the pins. With changed
+# set to route, a net that the ECO made or whose cells it changed or moved is routed again with the other nets.
+proc eco::keep_trunk {nets moved {changed error}} {
+  set touched {}
+  foreach inst $moved { dict set touched [$inst getName] 1 }
+  set kept 0
+  set again {}
   foreach net $nets {
+    set reason ""
     if {[$net getWire] eq "NULL"} {
-      error "eco: [$net getName] has no routed wire to keep"
+      set reason "has no routed wire to keep"
     }
     foreach iterm [$net getITerms] {
-      if {[dict exists $changed [[$iterm getInst] getName]]} {
-        error "eco: [[$iterm getInst] getName] on trunk net [$net getName] was changed or moved by the ECO"
+      if {[dict exists $touched [[$iterm getInst] getName]]} {
+        set reason "has [[$iterm getInst] getName], which the ECO changed or moved"
       }
     }
-    trunk::set_wire_type $net FIXED
+    if {$reason eq ""} {
+      trunk::set_wire_type $net FIXED
+      incr kept
+    } elseif {$changed eq "route"} {
+      lappend again [$net getName]
+    } else {
+      error "eco: trunk net [$net getName] $reason"
+    }
   }
-  puts "eco: [llength $nets] trunk nets kept as fixed wire"
+  puts "eco: $kept trunk nets kept as fixed wire, [llength $again] routed again: $again"
 }
 
 # Unroute every signal net whose wire is not fixed

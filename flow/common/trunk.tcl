@@ -106,7 +106,9 @@ proc trunk::block {nets windows} {
 # lower layer is shorter (trunk-probe-2). The trunk is therefore routed first, with every other net marked special
 # so that the router leaves it alone, and under blockages of the lower layers outside its pins' windows. Its wire is
 # then fixed, so that the route of the other nets goes round it.
-proc trunk::route_alone {nets guide_file trunk_guide_file windows drc_report} {
+# With leftover set to route, the nets that the router leaves with violations lose their wire and are routed with
+# the other nets instead of stopping the flow.
+proc trunk::route_alone {nets guide_file trunk_guide_file windows drc_report {end_iter 64} {leftover error}} {
   set block [ord::get_db_block]
   set names {}
   foreach net $nets { dict set names [$net getName] 1 }
@@ -135,18 +137,49 @@ proc trunk::route_alone {nets guide_file trunk_guide_file windows drc_report} {
   close $in
   close $out
   read_guides $trunk_guide_file
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  eco::check_route $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
+  set handed_back {}
+  if {$leftover eq "route"} {
+    set handed_back [trunk::violating_nets $drc_report $names]
+  } else {
+    eco::check_route $drc_report
+  }
 
   # Put the other nets back and fix the trunk
   foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
   foreach net $others { $net clearSpecial }
+  set fixed 0
   foreach net $nets {
+    if {[dict exists $handed_back [$net getName]]} {
+      eco::destroy_wires [list $net]
+      continue
+    }
     if {[$net getWire] eq "NULL"} {
       error "trunk: [$net getName] has no wire after routing"
     }
     trunk::set_wire_type $net FIXED
+    incr fixed
   }
+  puts "trunk: $fixed nets fixed, [dict size $handed_back] handed back to the main route: [dict keys $handed_back]"
+}
+
+# Find the given nets among the sources of a violation report
+proc trunk::violating_nets {drc_report names} {
+  if {![file exists $drc_report]} {
+    error "trunk: the router wrote no violation report ($drc_report)"
+  }
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  set found {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set name [string map {\\ ""} $name]
+    if {[dict exists $names $name]} {
+      dict set found $name 1
+    }
+  }
+  puts "trunk: [regexp -all -line {^violation type:} $text] violations left on [dict size $found] trunk nets"
+  return $found
 }
 
 # Write a net's wire again with every path of the given type

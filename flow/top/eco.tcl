@@ -2,6 +2,7 @@
 
 source flow/top/libraries.tcl
 source flow/common/eco.tcl
+source flow/common/trunk.tcl
 open_top_stage 6_route
 
 # Keep the padding of clock gates and wide cells through legalisation
@@ -60,11 +61,16 @@ repair_timing -setup -skip_pin_swap -setup_margin 20
 repair_timing -hold -hold_margin 10
 eco::buffer_slew_violators BUFx4_ASAP7_75t_R eco_slew
 
-# Legalize the new and resized cells and unroute every net
-# Routed again only around the repairs, the top's router stopped on a pin without access point in its third
-# iteration (top-route-6) and started again from the beginning, as the slice's had.
+# Legalize the new and resized cells
 eco::legalize $before
-puts "eco: [llength [eco::moved $before]] cells new, resized or moved"
+set moved [eco::moved $before]
+puts "eco: [llength $moved] cells new, resized or moved"
+
+# Keep the trunk's wire and unroute every other net
+# Routed again only around the repairs, the top's router stopped on a pin without access point in its third
+# iteration (top-route-6) and started again from the beginning, as the slice's had. The gate delay buffers make
+# new trunk nets, which are routed with the other nets.
+eco::keep_trunk [trunk::nets {gpu_clk fab_clk pclk} tbin_slice] $moved route
 eco::unroute_all
 # Hand the few overflowing routing cells to detailed routing, as the global-route stage does.
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt -allow_congestion
@@ -77,5 +83,6 @@ global_connect
 set_routing_layers -signal M2-M7 -clock M6-M7
 set end_iter [expr {[info exists ::env(TOP_ECO_END_ITER)] ? $::env(TOP_ECO_END_ITER) : 64}]
 eco::route $build/eco_drc.rpt $end_iter
+trunk::release
 
 write_db $build/6_eco.odb

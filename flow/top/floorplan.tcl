@@ -200,7 +200,7 @@ set scan [concat scan_en [bus scan_in 176] [bus scan_out 176]]
 set_io_pin_constraint -group -order -pin_names $intake -region [edge_span top [expr {$middle - 120}] [expr {$middle - 30}]]
 set_io_pin_constraint -group -order -pin_names $apb -region [edge_span top [expr {$middle - 30}] [expr {$middle + 30}]]
 set_io_pin_constraint -group -order -pin_names $list -region [edge_span top [expr {$middle + 30}] [expr {$middle + 100}]]
-set_io_pin_constraint -pin_names {fab_clk fab_rst_n} -region [edge_span left $spine_low $spine_high]
+set_io_pin_constraint -pin_names fab_rst_n -region [edge_span left $spine_low $spine_high]
 set_io_pin_constraint -group -order -pin_names $scan -region [edge_span bottom [expr {$middle - 120}] [expr {$middle + 120}]]
 
 # Keep the fabric pins off the M6 power straps
@@ -259,6 +259,24 @@ foreach west $fabric_in east $fabric_out slot [lrange $slots 0 [expr {[llength $
     -pin_size [list $length $width]
 }
 puts "floorplan: fabric bus on [llength $fabric_in] of [llength $slots] slots from y [lindex $slots 0 0] um"
+
+# Put fab_clk on the first M6 slot after the bus
+# The clock trunk must run on M6 and M7 from its port on, and a port on M4 among the bus pins left no room for its
+# via stack under the trunk route's blockages.
+set clock_slot ""
+foreach slot [lrange $slots [llength $fabric_in] end] {
+  if {[lindex $slot 1] eq "M6"} {
+    set clock_slot $slot
+    break
+  }
+}
+if {$clock_slot eq ""} {
+  error "floorplan: no M6 slot left for fab_clk after the fabric bus"
+}
+lassign [dict get $pin_sizes M6] length width
+place_pin -pin_name fab_clk -layer M6 -location [list [expr {$length / 2}] [lindex $clock_slot 0]] \
+  -pin_size [list $length $width]
+puts "floorplan: fab_clk on M6 at y [lindex $clock_slot 0] um"
 place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 0.128 -corner_avoidance 2.0 {*}$excluded
 
 write_db $::env(TOP_BUILD)/2_floorplan.odb

@@ -87,13 +87,16 @@ top-cts: top-place
 top-route: top-cts
 	$(call top_stage,groute,$(TOP_BUILD)/5_cts.odb flow/top/groute.tcl flow/common/padding.tcl flow/top/constraints.tcl /opt/signoff/sdc.tcl \
 	  $(TOP_SDC) $(SLICE_LIBS),5_3_global_route.odb)
-	$(call top_stage,droute,$(TOP_BUILD)/5_3_global_route.odb flow/top/droute.tcl,6_route.odb,\
+	$(call top_stage,trunk,$(TOP_BUILD)/5_3_global_route.odb $(TOP_BUILD)/5_3_global_route.guide flow/top/trunk.tcl \
+	  flow/common/trunk.tcl flow/common/eco.tcl,5_4_trunk.odb,$(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS))
+	$(call top_stage,droute,$(TOP_BUILD)/5_4_trunk.odb $(TOP_BUILD)/5_3_global_route.guide flow/top/droute.tcl \
+	  flow/common/trunk.tcl flow/common/eco.tcl,6_route.odb,\
 	  $(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS),TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
 
 # Extraction, ECO and VT swap on the routed database
 top-eco: top-route
 	$(call top_stage,extract,$(TOP_BUILD)/6_route.odb flow/top/extract.tcl,6_route.spef)
-	$(call top_stage,eco,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef flow/top/eco.tcl flow/common/eco.tcl flow/common/padding.tcl \
+	$(call top_stage,eco,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef flow/top/eco.tcl flow/common/eco.tcl flow/common/trunk.tcl flow/common/padding.tcl \
 	  flow/top/constraints.tcl flow/top/route_derating.tcl /opt/signoff/sdc.tcl $(TOP_SDC) $(TOP_ECO_SLICE_LIBS),6_eco.odb,\
 	  $(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS),$(TOP_ECO_VIEW_ENV) TOP_ECO_END_ITER=$(TOP_ECO_END_ITER))
 	mkdir -p $(TOP_BUILD)/logs && $(TOP_STAGE) top-extract-eco $(TOP_STAMPS)/extract_eco \
