@@ -104,3 +104,26 @@ proc eco::swap_vt_on_setup_paths {margin} {
 proc eco::swap_vt_on_hold_paths {margin} {
   return [eco::swap_vt_in_rounds min $margin eco::hold_path_cells R "hold VT"]
 }
+
+# Swap the drivers of slew violators to SLVT
+# The stronger flavour of the same cell has the same footprint, so no wire moves. A driver of a clock net keeps
+# its flavour.
+proc eco::swap_vt_on_slew {} {
+  set swapped 0
+  set done {}
+  foreach {pin_name iterm driver} [eco::slew_violator_loads] {
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[dict exists $done $name]} continue
+    dict set done $name 1
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] || [eco::drives_clock [get_cells $name]]} {
+      puts "eco: $name ($master) drives $pin_name over the slew limit and keeps its flavour"
+      continue
+    }
+    puts "eco: $name $master to ${stem}SL for $pin_name"
+    replace_cell $name ${stem}SL
+    incr swapped
+  }
+  return $swapped
+}

@@ -103,7 +103,7 @@ top-eco: top-route
 	  -in "$(TOP_BUILD)/6_eco.odb flow/top/extract.tcl flow/top/libraries.tcl" -out "$(TOP_BUILD)/6_eco.spef" -- \
 	  $(call top_openroad,,,$(TOP_ECO_VIEW_ENV) TOP_EXTRACT_FROM=6_eco) -log $(TOP_BUILD)/logs/extract_eco.log \
 	  flow/top/extract.tcl
-	$(call top_stage,vt,$(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef flow/top/vt.tcl flow/common/vt.tcl \
+	$(call top_stage,vt,$(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef flow/top/vt.tcl flow/common/vt.tcl flow/common/eco.tcl \
 	  flow/top/constraints.tcl /opt/signoff/sdc.tcl $(TOP_SDC) $(TOP_ECO_SLICE_LIBS),6_vt.odb,,,$(TOP_ECO_VIEW_ENV))
 
 # Final database and GDS

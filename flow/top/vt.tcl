@@ -1,6 +1,7 @@
 # Transparency binner top VT swap on the ECO database
 
 source flow/top/libraries.tcl
+source flow/common/eco.tcl
 source flow/common/vt.tcl
 open_top_stage 6_eco
 set build $::env(TOP_BUILD)
@@ -23,6 +24,16 @@ report_worst_slack -min -digits 1
 # project's extraction reads vias with less resistance than sign-off's.
 set swapped [eco::swap_vt_on_hold_paths 0.005]
 puts "vt: $swapped cells swapped to RVT"
+
+# Swap the drivers of the last slew misses to SLVT
+# The ECO repairs slew to 250 ps before it routes every net again, and in clean-2 one port buffer (BUFx2) that
+# drives 117 um from the north port row to the spine ended at 344.7 ps against the limit of 320. The project's
+# extraction read that slew as sign-off did, so drivers are swapped only for pins over 310 ps, and hold is
+# reported again afterwards.
+set_max_transition 310 [current_design]
+set swapped [eco::swap_vt_on_slew]
+puts "vt: $swapped slew drivers swapped to SLVT"
+report_check_types -max_slew -violators
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
