@@ -29,8 +29,10 @@ The pin orders are the generated files ``doc/pins/tbin_top.pins`` and ``doc/pins
 ``scripts/pin_order.tcl`` writes them from the final databases (``make pin-order``), and
 ``make pin-order-check`` holds the databases to them. Each line gives a pin's interface, edge,
 order along the edge, layer, offset and pitch. Offsets run from the west end of the north and
-south edges and from the south end of the west and east edges. The final database of
-top-route-10 matches the top file in all 1,696 pins. The four north clock and reset pins are
+south edges and from the south end of the west and east edges. The top file was written again
+from the floorplan of the current flow, which puts ``fab_clk`` on M6 at 157.968 um. The final
+databases of release 1.0 (top-route-10, release-1) and of clean-2 have it on M4 at 144.012 um and
+match the earlier file in all 1,696 pins. The four north clock and reset pins are
 ``gpu_clk``, ``gpu_rst_n``, ``pclk`` and ``presetn`` from west to east, and the scan field holds
 ``scan_en``, ``scan_in[175:0]`` and ``scan_out[175:0]``.
 
@@ -209,18 +211,21 @@ Open items
 The release run release-1, one ``make signoff`` from an empty build folder, gave SIGNOFF PASS at
 both levels, and every own check passed except the clock-trunk layer reports. The design is
 therefore not signed off, and the items below stay open. ``signoff run --release`` was not run.
+The later whole run clean-2, with the slice's trunk routed first, gave the slice figure below and
+the top's of its own flow.
 
 ==================  ===========================================================  ==================
 Item                Figure                                                       Run
 ==================  ===========================================================  ==================
 Clock trunk layers  Slice 176 segments below M5 beyond pin access (85.7 um).     release-1,
-                    Top 870 segments below M6 (392.3 um). Most lie within a few  slice-route-11
-                    microns of pins, where the detailed router leaves the
+                    Top 870 segments below M6 (392.3 um). Most lie within a few  clean-2,
+                    microns of pins, where the detailed router leaves the        trunk-probe-4
                     guide's layers. After the release the slice's flow routes
                     its trunk first, which leaves 17 segments (5.8 um) in
-                    slice-route-11. The top's flow now does so too, and a
-                    probe of it left 195 segments (63.5 um) on the top's
-                    route (trunk-probe-4). No full run has used it yet.
+                    clean-2, whose top has 865 (359.2 um). The top's flow now
+                    routes its trunk first too, and a probe of it left 195
+                    segments (63.5 um) on the top's route. No whole run has
+                    used it yet.
 Cell count          344,184 cells at synthesis and 377,053 placed, against       release-1
                     195,000.
 Unsorted keys       0.140 inserts a cycle with 300 random keys on one 2x2        bench

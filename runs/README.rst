@@ -504,6 +504,29 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 0 router violations for the trunk alone and for the route round it
      - n/a
      - 0272bac
+   * - clean-2
+     - both
+     - ``make signoff`` on commit 74e59a5 from an empty build folder, the slice's trunk routed
+       first; SIGNOFF PASS at the slice, SIGNOFF FAIL at the top on one slew pin; own checks pass
+       except the trunk layers (slice 17 segments, 5.8 um; top 865, 359.2 um)
+     - +30.3 slice, +50.2 top (sign-off)
+     - 0
+     - +6.2 slice, +1.5 top (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass at both levels
+     - 5,828.5 slice, 4,704.7 top (sign-off)
+     - 0272bac
+   * - clean-2-vt
+     - tbin_top
+     - clean-2's ECO database through the VT stage of commit 8349af1 (one slew driver to SLVT) and
+       the final stage; whole sign-off: SIGNOFF PASS, worst slew 313.6 ps
+     - +50.2 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - 0
+     - DRC and LVS pass
+     - 4,704.7 (sign-off)
+     - 0272bac
 
 The slice RTL changed between its runs, so each row names the RTL it used. Rows that name a
 working tree ran on RTL between two commits.
