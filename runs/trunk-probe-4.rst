@@ -92,8 +92,8 @@ The top's ECO with the flow change below ran on probe A's routed database, on fo
 added 436 new or resized cells, kept 218 trunk nets as fixed wire and routed again the 8 that it
 had changed. Those are leaf nets of the tree whose gate loads its gate delay buffers replaced, so
 they became trunk nets, and the ECO's own route gives them no trunk layers. Its detailed route
-went from 15,099 violations to 1,096 in three iterations and was then stopped unfinished, so
-there is no trunk figure after the ECO.
+went from 15,099 violations to 18 in seven iterations and was then stopped unfinished, so there
+is no trunk figure after the ECO.
 
 Flow change
 -----------
