@@ -3,7 +3,6 @@
 source flow/top/libraries.tcl
 open_top_stage 5_4_trunk
 set build $::env(TOP_BUILD)
-source flow/common/eco.tcl
 source flow/common/trunk.tcl
 read_guides $build/5_3_global_route.guide
 drop_power_layer_guides

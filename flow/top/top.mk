@@ -90,7 +90,7 @@ top-route: top-cts
 	$(call top_stage,trunk,$(TOP_BUILD)/5_3_global_route.odb $(TOP_BUILD)/5_3_global_route.guide flow/top/trunk.tcl \
 	  flow/common/trunk.tcl flow/common/eco.tcl,5_4_trunk.odb,$(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS))
 	$(call top_stage,droute,$(TOP_BUILD)/5_4_trunk.odb $(TOP_BUILD)/5_3_global_route.guide flow/top/droute.tcl \
-	  flow/common/trunk.tcl flow/common/eco.tcl,6_route.odb,\
+	  flow/common/trunk.tcl,6_route.odb,\
 	  $(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS),TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
 
 # Extraction, ECO and VT swap on the routed database
