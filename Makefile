@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 BUILD := build
+# Passes of the clock trunk route at both levels: the whole trunk, then its stray nets again
+TRUNK_PASSES ?= 3
 
 include tb/tb.mk
 include model/model.mk

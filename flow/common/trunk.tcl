@@ -101,6 +101,58 @@ proc trunk::block {nets windows} {
   return $blockages
 }
 
+# Find the trunk nets with wire below the given layer away from their own pins
+# A segment below the layer is pin access when each of its ends lies within the reach of one of the net's pins, as
+# the clock-trunk layer rule measures it.
+proc trunk::stray_nets {nets lowest_name reach_um} {
+  set block [ord::get_db_block]
+  set lowest [[[ord::get_db] getTech] findLayer $lowest_name]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set stray {}
+  set decoder [odb::dbWireDecoder]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set boxes {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    $decoder begin $wire
+    set layer NULL
+    set last ""
+    set found 0
+    while {!$found} {
+      set code [$decoder next]
+      if {$code == $odb::dbWireDecoder_END_DECODE} break
+      if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+          $odb::dbWireDecoder_VWIRE]} {
+        set layer [$decoder getLayer]
+        set last ""
+      } elseif {$code in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set layer [$decoder getLayer]
+      } elseif {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$last ne "" && $point ne $last && [$layer getRoutingLevel] < [$lowest getRoutingLevel]} {
+          foreach {x y} [concat $last $point] {
+            set near 0
+            foreach box $boxes {
+              lassign $box x0 y0 x1 y1
+              set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+              set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+              if {$dx + $dy <= $reach} { set near 1; break }
+            }
+            if {!$near} { set found 1 }
+          }
+        }
+        set last $point
+      }
+    }
+    if {$found} { lappend stray $net }
+  }
+  return $stray
+}
+
 # Route the trunk alone and fix its wire
 # The detailed router has no layer range of its own for a net and leaves a clock net's guides near its pins where a
 # lower layer is shorter (trunk-probe-2). The trunk is therefore routed first, with every other net marked special
@@ -108,10 +160,13 @@ proc trunk::block {nets windows} {
 # then fixed, so that the route of the other nets goes round it.
 # With leftover set to route, the nets that the router leaves with violations lose their wire and are routed with
 # the other nets instead of stopping the flow.
-proc trunk::route_alone {nets guide_file trunk_guide_file windows drc_report {end_iter 64} {leftover error}} {
+# Nets in kept are already fixed, and stay in the route with their guides so that the router sees their wire.
+proc trunk::route_alone {nets guide_file trunk_guide_file windows drc_report {end_iter 64} {leftover error} {kept {}}} {
   set block [ord::get_db_block]
-  set names {}
-  foreach net $nets { dict set names [$net getName] 1 }
+  set own {}
+  foreach net $nets { dict set own [$net getName] 1 }
+  set names $own
+  foreach net $kept { dict set names [$net getName] 1 }
   set others {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $names [$net getName]]} {
@@ -119,7 +174,7 @@ proc trunk::route_alone {nets guide_file trunk_guide_file windows drc_report {en
       lappend others $net
     }
   }
-  puts "trunk: [llength $nets] trunk nets routed alone, [llength $others] other nets set aside"
+  puts "trunk: [llength $nets] trunk nets routed alone, [llength $kept] kept, [llength $others] other nets set aside"
   set blockages [trunk::block $nets $windows]
 
   # Give the router the trunk's guides only
@@ -140,7 +195,7 @@ proc trunk::route_alone {nets guide_file trunk_guide_file windows drc_report {en
   detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
   set handed_back {}
   if {$leftover eq "route"} {
-    set handed_back [trunk::violating_nets $drc_report $names]
+    set handed_back [trunk::violating_nets $drc_report $own]
   } else {
     eco::check_route $drc_report
   }
@@ -161,6 +216,29 @@ proc trunk::route_alone {nets guide_file trunk_guide_file windows drc_report {en
     incr fixed
   }
   puts "trunk: $fixed nets fixed, [dict size $handed_back] handed back to the main route: [dict keys $handed_back]"
+  return [dict keys $handed_back]
+}
+
+# Route the stray trunk nets again
+# The router keeps one set of blockages for every net that it routes, so a net can jog across the window of a
+# neighbouring trunk pin below the trunk layers (trunk-probe-4). The nets that did so are routed alone again, with
+# windows round their own pins only and the rest of the trunk fixed. Each pass is a session of its own, because a
+# second route in one session lacks pin access for the nets that the first set aside (trunk-probe-3). Returns 0
+# when a net is left with violations, and the caller then keeps the database of the pass before.
+proc trunk::route_again {nets lowest reach_um guide_file trunk_guide_file windows drc_report end_iter} {
+  set stray [trunk::stray_nets $nets $lowest $reach_um]
+  if {![llength $stray]} {
+    puts "trunk: no trunk net leaves $lowest beyond pin access"
+    return 1
+  }
+  set kept {}
+  foreach net $nets {
+    if {$net ni $stray && [$net getWire] ne "NULL"} { lappend kept $net }
+  }
+  puts "trunk: [llength $stray] nets leave $lowest beyond pin access and are routed again: [lmap net $stray {$net getName}]"
+  eco::destroy_wires $stray
+  set left [trunk::route_alone $stray $guide_file $trunk_guide_file $windows $drc_report $end_iter route $kept]
+  return [expr {[llength $left] == 0}]
 }
 
 # Find the given nets among the sources of a violation report

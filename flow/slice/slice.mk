@@ -63,12 +63,17 @@ slice-cts: slice-place
 	  flow/sdc/tbin_slice_shift.sdc,5_cts.odb,slow fast)
 
 # Routing
+# The clock trunk is routed alone before the other nets, in one session for each pass.
 slice-route: slice-cts
 	$(call slice_stage,groute,$(SLICE_BUILD)/5_cts.odb flow/slice/groute.tcl flow/common/padding.tcl $(SLICE_COMMON) $(SLICE_SDC) \
 	  flow/sdc/tbin_slice_scan_off.sdc,6_1_groute.odb,slow fast)
-	$(call slice_stage,trunk,$(SLICE_BUILD)/6_1_groute.odb $(SLICE_BUILD)/6_1_groute.guide flow/slice/trunk.tcl \
-	  flow/common/trunk.tcl flow/common/eco.tcl flow/slice/libraries.tcl,6_1_trunk.odb,,\
-	  $(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS))
+	mkdir -p $(SLICE_BUILD)/logs && $(SLICE_STAGE) slice-trunk $(SLICE_STAMPS)/trunk \
+	  -in "$(SLICE_BUILD)/6_1_groute.odb $(SLICE_BUILD)/6_1_groute.guide flow/slice/trunk.tcl flow/common/trunk.tcl \
+	  flow/common/eco.tcl flow/slice/libraries.tcl" -out "$(SLICE_BUILD)/6_1_trunk.odb" -- sh -c '\
+	  for pass in $$(seq $(TRUNK_PASSES)); do \
+	    env TRUNK_PASS=$$pass TRUNK_PASSES=$(TRUNK_PASSES) $(call slice_openroad,$(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS)) \
+	      -log $(SLICE_BUILD)/logs/trunk_$$pass.log flow/slice/trunk.tcl || exit 1; \
+	  done'
 	$(call slice_stage,droute,$(SLICE_BUILD)/6_1_trunk.odb $(SLICE_BUILD)/6_1_groute.guide flow/slice/droute.tcl \
 	  flow/common/trunk.tcl flow/slice/libraries.tcl,6_route.odb,,\
 	  $(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS))

@@ -87,8 +87,13 @@ top-cts: top-place
 top-route: top-cts
 	$(call top_stage,groute,$(TOP_BUILD)/5_cts.odb flow/top/groute.tcl flow/common/padding.tcl flow/top/constraints.tcl /opt/signoff/sdc.tcl \
 	  $(TOP_SDC) $(SLICE_LIBS),5_3_global_route.odb)
-	$(call top_stage,trunk,$(TOP_BUILD)/5_3_global_route.odb $(TOP_BUILD)/5_3_global_route.guide flow/top/trunk.tcl \
-	  flow/common/trunk.tcl flow/common/eco.tcl,5_4_trunk.odb,$(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS))
+	mkdir -p $(TOP_BUILD)/logs && $(TOP_STAGE) top-trunk $(TOP_STAMPS)/trunk \
+	  -in "$(TOP_BUILD)/5_3_global_route.odb $(TOP_BUILD)/5_3_global_route.guide flow/top/trunk.tcl flow/common/trunk.tcl \
+	  flow/common/eco.tcl flow/top/libraries.tcl" -out "$(TOP_BUILD)/5_4_trunk.odb" -- sh -c '\
+	  for pass in $$(seq $(TRUNK_PASSES)); do \
+	    $(call top_openroad,$(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS),TRUNK_PASS=$$pass TRUNK_PASSES=$(TRUNK_PASSES)) \
+	      -log $(TOP_BUILD)/logs/trunk_$$pass.log flow/top/trunk.tcl || exit 1; \
+	  done'
 	$(call top_stage,droute,$(TOP_BUILD)/5_4_trunk.odb $(TOP_BUILD)/5_3_global_route.guide flow/top/droute.tcl \
 	  flow/common/trunk.tcl,6_route.odb,\
 	  $(TOP_ROUTE_THREADS),$(TOP_ROUTE_CPUS),TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
