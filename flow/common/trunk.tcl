@@ -153,6 +153,60 @@ proc trunk::stray_nets {nets lowest_name reach_um} {
   return $stray
 }
 
+# Choose nets whose pin windows stay apart
+# Two nets clash when they meet on one cell or when windows round their pins on one layer could touch, with the
+# given margin. Nets with the most pins are taken first, and a net that clashes with one already taken is left out.
+proc trunk::apart {nets windows margin_um} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin [expr {round($margin_um * $units)}]
+  set limits {}
+  dict for {layer size} $windows {
+    set along [expr {round(2 * [lindex $size 0] * $units) + $margin}]
+    set across [expr {round(2 * [lindex $size 1] * $units) + $margin}]
+    lappend limits [list $along $across] [list $across $along]
+  }
+  set entries {}
+  foreach net $nets {
+    set boxes {}
+    set cells {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach iterm [$net getITerms] { lappend cells [[$iterm getInst] getName] }
+    lappend entries [list $net [llength $boxes] $boxes $cells]
+  }
+  set taken {}
+  set chosen {}
+  foreach entry [lsort -integer -decreasing -index 1 $entries] {
+    lassign $entry net count boxes cells
+    set clash 0
+    foreach other $taken {
+      lassign $other other_boxes other_cells
+      foreach cell $cells {
+        if {$cell in $other_cells} { set clash 1 }
+      }
+      foreach a $boxes {
+        lassign $a ax0 ay0 ax1 ay1
+        foreach b $other_boxes {
+          lassign $b bx0 by0 bx1 by1
+          set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+          set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+          foreach limit $limits {
+            if {$gap_x < [lindex $limit 0] && $gap_y < [lindex $limit 1]} { set clash 1 }
+          }
+        }
+      }
+      if {$clash} break
+    }
+    if {!$clash} {
+      lappend taken [list $boxes $cells]
+      lappend chosen $net
+    }
+  }
+  return $chosen
+}
+
 # Route the trunk alone and fix its wire
 # The detailed router has no layer range of its own for a net and leaves a clock net's guides near its pins where a
 # lower layer is shorter (trunk-probe-2). The trunk is therefore routed first, with every other net marked special
@@ -221,8 +275,9 @@ proc trunk::route_alone {nets guide_file trunk_guide_file windows drc_report {en
 
 # Route the stray trunk nets again
 # The router keeps one set of blockages for every net that it routes, so a net can jog across the window of a
-# neighbouring trunk pin below the trunk layers (trunk-probe-4). The nets that did so are routed alone again, with
-# windows round their own pins only and the rest of the trunk fixed. Each pass is a session of its own, because a
+# neighbouring trunk pin below the trunk layers (trunk-probe-4). The nets that did so, as many as have windows apart,
+# are routed alone again, with windows round their own pins only and the rest of the trunk fixed. The others wait
+# for the next pass. Each pass is a session of its own, because a
 # second route in one session lacks pin access for the nets that the first set aside (trunk-probe-3). Returns 0
 # when a net is left with violations, and the caller then keeps the database of the pass before.
 proc trunk::route_again {nets lowest reach_um guide_file trunk_guide_file windows drc_report end_iter} {
@@ -231,13 +286,15 @@ proc trunk::route_again {nets lowest reach_um guide_file trunk_guide_file window
     puts "trunk: no trunk net leaves $lowest beyond pin access"
     return 1
   }
+  set again [trunk::apart $stray $windows 0.1]
   set kept {}
   foreach net $nets {
-    if {$net ni $stray && [$net getWire] ne "NULL"} { lappend kept $net }
+    if {$net ni $again && [$net getWire] ne "NULL"} { lappend kept $net }
   }
-  puts "trunk: [llength $stray] nets leave $lowest beyond pin access and are routed again: [lmap net $stray {$net getName}]"
-  eco::destroy_wires $stray
-  set left [trunk::route_alone $stray $guide_file $trunk_guide_file $windows $drc_report $end_iter route $kept]
+  puts "trunk: [llength $stray] nets leave $lowest beyond pin access, [llength $again] of them apart are routed again:\
+    [lmap net $again {$net getName}]"
+  eco::destroy_wires $again
+  set left [trunk::route_alone $again $guide_file $trunk_guide_file $windows $drc_report $end_iter route $kept]
   return [expr {[llength $left] == 0}]
 }
 
