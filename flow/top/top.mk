@@ -5,8 +5,8 @@ TOP_WORK := $(abspath $(TOP_BUILD))/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/tbin_top/base
 TOP_THREADS ?= 4
 TOP_CPUS ?= 8-11
-TOP_ROUTE_THREADS ?= 8
-TOP_ROUTE_CPUS ?= 0-7
+TOP_ROUTE_THREADS ?= 12
+TOP_ROUTE_CPUS ?= 0-11
 # Router iterations of the detailed route and of the ECO (64 is the router's own limit), and the database that the
 # final stage starts from (6_vt after the ECO and its VT swap, or 6_route to skip both)
 TOP_ROUTE_END_ITER ?= 64
