@@ -527,6 +527,30 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - DRC and LVS pass
      - 4,704.7 (sign-off)
      - 0272bac
+   * - trunk-probe-5
+     - both
+     - probes: the trunk nets that leave the trunk layers routed again alone in later passes; slice
+       17 segments to 0 on clean-2's trunk database; top 195 to 118 to 73 (26.8 um) below M6 on
+       trunk-probe-4's; narrower M5 windows converged more slowly
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 router violations in every later pass
+     - n/a
+     - 0272bac
+   * - slice-route-12
+     - tbin_slice
+     - ``make slice`` on commit 1916aad from clean-3's global route: trunk in three passes (13 nets
+       again in the second), route, ECO, VT, views; whole sign-off: SIGNOFF PASS; trunk 0
+       segments below M5
+     - +26.6 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 5,828.7 (sign-off)
+     - 0272bac
 
 The slice RTL changed between its runs, so each row names the RTL it used. Rows that name a
 working tree ran on RTL between two commits.
