@@ -211,21 +211,21 @@ Open items
 The release run release-1, one ``make signoff`` from an empty build folder, gave SIGNOFF PASS at
 both levels, and every own check passed except the clock-trunk layer reports. The design is
 therefore not signed off, and the items below stay open. ``signoff run --release`` was not run.
-The later whole run clean-2, with the slice's trunk routed first, gave the slice figure below and
-the top's of its own flow.
+The later whole run clean-3, with both levels' trunks routed first, gave SIGNOFF PASS at both
+levels with the lock check applied, and the trunk figures below.
 
 ==================  ===========================================================  ==================
 Item                Figure                                                       Run
 ==================  ===========================================================  ==================
-Clock trunk layers  Slice 176 segments below M5 beyond pin access (85.7 um).     release-1,
-                    Top 870 segments below M6 (392.3 um). Most lie within a few  clean-2,
-                    microns of pins, where the detailed router leaves the        trunk-probe-4
-                    guide's layers. After the release the slice's flow routes
-                    its trunk first, which leaves 17 segments (5.8 um) in
-                    clean-2, whose top has 865 (359.2 um). The top's flow now
-                    routes its trunk first too, and a probe of it left 195
-                    segments (63.5 um) on the top's route. No whole run has
-                    used it yet.
+Clock trunk layers  Slice 17 segments below M5 beyond pin access (5.8 um).       clean-3,
+                    Top 219 segments below M6 (77.9 um), 865 before the top      slice-route-12,
+                    routed its trunk first (clean-2). The rest are jogs          trunk-probe-5
+                    through windows of neighbouring trunk pins and, at the
+                    top, vias at the corners of the M5 windows. The current
+                    flow routes the stray trunk nets again in later passes,
+                    which met the slice's rule (0 segments) in
+                    slice-route-12 and left 73 segments (26.8 um) on a top
+                    probe. No whole run has used those passes yet.
 Cell count          344,184 cells at synthesis and 377,053 placed, against       release-1
                     195,000.
 Unsorted keys       0.140 inserts a cycle with 300 random keys on one 2x2        bench
@@ -243,7 +243,7 @@ Target                    Result
 ``make slice``            Builds ``tbin_slice`` from the RTL to GDS and writes its views.
 ``make top``              Builds ``tbin_top`` to GDS on the finished slice.
 ``make signoff``          Rebuilds every level from a clean checkout and runs the sign-off, the
-                          project's own checks and ``make handoff``. It takes about five hours.
+                          project's own checks and ``make handoff``. It took six hours in clean-3.
 ``make handoff``          Writes the views and the manifest of both levels from the final databases.
 ``make pin-order``        Writes the pin order files from the final databases, and
                           ``make pin-order-check`` compares the databases with them.

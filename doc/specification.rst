@@ -971,7 +971,9 @@ the grid at 0.208 um empty, and no M7 power shape or via pad sits on a reserved 
 trunks from the root to the last-level buffers run on M6 and M7 at the top and on M5 and M6 in a
 slice. Each level's flow routes its trunk alone before every other net, with the layers below the
 trunk's blocked outside windows round its pins, and holds that wire fixed through the ECO
-(slice-route-11, trunk-probe-4). At the top, ``fab_clk`` has its pin on M6, so that its trunk
+(slice-route-11, clean-3). Later passes route again, alone and with windows round their own pins
+only, the trunk nets whose wire still leaves those layers beyond pin access (slice-route-12,
+trunk-probe-5). At the top, ``fab_clk`` has its pin on M6, so that its trunk
 starts on its own layers.
 
 Clock gates and cells with four or more inputs get one site (0.054 um) of placement padding on

@@ -527,6 +527,18 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - DRC and LVS pass
      - 4,704.7 (sign-off)
      - 0272bac
+   * - clean-3
+     - both
+     - ``make signoff`` on commit 70b4e20 from an empty build folder beside the locked limits, both
+       trunks routed first; SIGNOFF PASS at both levels; own checks pass except the trunk layers
+       (slice 17 segments, 5.8 um; top 219, 77.9 um)
+     - +30.3 slice, +60.6 top (sign-off)
+     - 0
+     - +6.2 slice, +0.7 top (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass at both levels
+     - 5,828.5 slice, 4,708.8 top (sign-off)
+     - 0272bac
    * - trunk-probe-5
      - both
      - probes: the trunk nets that leave the trunk layers routed again alone in later passes; slice

@@ -93,12 +93,14 @@ M6), with the flow's first pass on three threads:
      - 640, 187, 150
      - stopped after the third iteration
    * - a cross of 0.45 um across and 0.05 um along, and the other way round
-     - 757, 250, 226
-     - still running when the session ended; no figure
+     - 757, 250, 226, 135, 117, 109, 99, 95
+     - 19 nets handed back with 95 violations after the eighth iteration; 185 segments (56.5 um)
+       below M6 on the other 198; its second pass (28 of 51 stray nets) was stopped unfinished
 
 Both converge more slowly than the square windows of trunk-probe-4 (540 violations, 0 after the
-fourth iteration), so neither was put into the flow. The cross keeps a via within 0.5 um of its
-pin by the rule's measure and is the next candidate.
+fourth iteration), and the cross handed 19 nets back to the main route, so neither was put into
+the flow. On clean-3's own trunk stage (square windows, eight threads) the first pass left 207
+segments (71.1 um).
 
 Change
 ------
