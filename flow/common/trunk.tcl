@@ -42,6 +42,16 @@ proc trunk::nets {ports partitions} {
   return $trunk
 }
 
+# Give the boxes of a net's pins in database units
+proc trunk::pin_boxes {net} {
+  set boxes {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
 # Block the given layers everywhere except windows round the trunk's own pins
 # A window reaches along the layer's direction and only a little across it, so that a jog inside it stays within
 # the pin access that the clock-trunk layer rule allows. Each layer gets {reach across} in microns from windows.
@@ -52,10 +62,7 @@ proc trunk::block {nets windows} {
   set units [$block getDbUnitsPerMicron]
   set pins {}
   foreach net $nets {
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-      set box [$term getBBox]
-      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+    lappend pins {*}[trunk::pin_boxes $net]
   }
   set blockages {}
   dict for {layer_name size} $windows {
@@ -113,11 +120,7 @@ proc trunk::stray_nets {nets lowest_name reach_um} {
   foreach net $nets {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set boxes {}
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-      set box [$term getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+    set boxes [trunk::pin_boxes $net]
     $decoder begin $wire
     set layer NULL
     set last ""
@@ -167,12 +170,8 @@ proc trunk::apart {nets windows margin_um} {
   }
   set entries {}
   foreach net $nets {
-    set boxes {}
+    set boxes [trunk::pin_boxes $net]
     set cells {}
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-      set box [$term getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
     foreach iterm [$net getITerms] { lappend cells [[$iterm getInst] getName] }
     lappend entries [list $net [llength $boxes] $boxes $cells]
   }
@@ -277,9 +276,9 @@ proc trunk::route_alone {nets guide_file trunk_guide_file windows drc_report {en
 # The router keeps one set of blockages for every net that it routes, so a net can jog across the window of a
 # neighbouring trunk pin below the trunk layers (trunk-probe-4). The nets that did so, as many as have windows apart,
 # are routed alone again, with windows round their own pins only and the rest of the trunk fixed. The others wait
-# for the next pass. Each pass is a session of its own, because a
-# second route in one session lacks pin access for the nets that the first set aside (trunk-probe-3). Returns 0
-# when a net is left with violations, and the caller then keeps the database of the pass before.
+# for the next pass. Each pass is a session of its own, because a second route in one session lacks pin access for
+# the nets that the first set aside (trunk-probe-3). Returns 0 when a net is left with violations, and the caller
+# then keeps the database of the pass before.
 proc trunk::route_again {nets lowest reach_um guide_file trunk_guide_file windows drc_report end_iter} {
   set stray [trunk::stray_nets $nets $lowest $reach_um]
   if {![llength $stray]} {
