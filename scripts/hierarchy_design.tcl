@@ -44,6 +44,10 @@ if {$parasitics eq "placement"} {
   progress "development run on placement estimates: no figure of this run is a sign-off figure"
 }
 
+# Time through the asynchronous set and clear arcs
+# The timer leaves them off by default, and the resets reach the ready and valid outputs only through them.
+sta::set_preset_clr_arcs_enabled 1
+
 # Read the corner's libraries
 # The SRAM has a single typical view, which serves both corners under the derate set below.
 # The clock gates' CLK to GCLK arc under "when ENA + !ENA * SE" has a fall edge only. Where that condition holds (SE

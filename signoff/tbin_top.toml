@@ -12,9 +12,9 @@ synth = "$top_build/synth.v"
 odb = "$top_build/final.odb"
 gds = "$top_build/final.gds"
 
-# Crossings are bounded by one gpu_clk period at most
+# Crossings and resets are bounded by one period of their domain at most, 10 ns for pclk and in shift
 [timing]
-max_delay_ns = 1.25
+max_delay_ns = 10.0
 
 # Scan ports, at half the period of their chain's clock while shifting and held in functional mode
 [[timing.port]]

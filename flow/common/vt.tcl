@@ -12,7 +12,7 @@ proc eco::drives_clock {inst} {
   return 0
 }
 
-# Swap cells on the paths under the margin to another flavour, in rounds
+# Swap cells on the paths under the margin (ps) to another flavour, in rounds
 # A flavour of the same cell has the same footprint and pins, so the routed wires stay as they are and the
 # extracted parasitics still hold. The picker takes a path end and names its cells with their stems, the master
 # names without the flavour. Cells that drive a clock net keep their flavour, so the clock tree does not move.
@@ -35,7 +35,7 @@ proc eco::swap_vt_in_rounds {delay margin picker flavour label} {
       }
     }
     incr swapped $round_swaps
-    puts "eco: $label round $round, [llength $path_ends] endpoints under [expr {$margin * 1000}] ps,\
+    puts "eco: $label round $round, [llength $path_ends] endpoints under $margin ps,\
       $round_swaps cells to ${flavour}VT"
     if {$round_swaps == 0} break
   }
@@ -126,4 +126,85 @@ proc eco::swap_vt_on_slew {} {
     incr swapped
   }
   return $swapped
+}
+
+# Share of standard cells that are SLVT, in percent
+# Taps, fill and macros are not counted, as in the specification's limit.
+proc eco::slvt_share {} {
+  set total 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr total
+    if {[string match "*_ASAP7_75t_SL" [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {$total ? 100.0 * $slvt / $total : 0.0}]
+}
+
+# Swap SLVT data cells with the most setup slack to LVT until the share is under the limit
+# LVT has the same footprint and no limit, and a slower cell only adds hold slack. A cell is swapped only while
+# its own pins keep the setup margin (ps), read again after every swap, and its outputs stay under the slew bound
+# (ps), so the slew drivers swapped to SLVT keep their flavour. Drivers of clock nets keep theirs too.
+proc eco::hold_slvt_share {limit margin slew_bound} {
+  set share [eco::slvt_share]
+  puts [format "eco: SLVT share %.2f%% against %.2f%%" $share $limit]
+  if {$share <= $limit} {
+    return 0
+  }
+  set total 0
+  set slvt 0
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr total
+    if {![regexp {^(.*_ASAP7_75t_)SL$} [$master getName] -> stem]} continue
+    incr slvt
+    set cell [sta::db_inst_to_sta $inst]
+    if {[eco::drives_clock $cell] || [get_lib_cells -quiet */${stem}L] eq ""} continue
+    set slack [eco::cell_setup_slack $cell]
+    if {$slack > $margin && [eco::cell_output_slew $cell] < $slew_bound} {
+      lappend candidates [list $slack [$inst getName] $stem]
+    }
+  }
+  set needed [expr {$slvt - int(floor($limit * $total / 100.0))}]
+  puts "eco: $slvt of $total cells SLVT, $needed to swap, [llength $candidates] with over $margin ps of setup slack"
+  set swapped 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {$swapped >= $needed} break
+    lassign $candidate slack name stem
+    if {[eco::cell_setup_slack [get_cells $name]] <= $margin} continue
+    replace_cell $name ${stem}L
+    incr swapped
+  }
+  puts [format "eco: %d cells to LVT, SLVT share %.2f%%" $swapped [eco::slvt_share]]
+  return $swapped
+}
+
+# Worst setup slack over a cell's pins, in ps
+# A pin on no timed path reads as infinite slack.
+proc eco::cell_setup_slack {cell} {
+  set worst Inf
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Worst slew over a cell's outputs, in ps
+proc eco::cell_output_slew {cell} {
+  set worst 0
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
 }

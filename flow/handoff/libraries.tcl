@@ -1,5 +1,9 @@
 # Hand-off libraries of the top
 
+# Time through the asynchronous set and clear arcs
+# The timer leaves them off by default, and the resets reach the ready and valid outputs only through them.
+sta::set_preset_clr_arcs_enabled 1
+
 # Read the cells and the slice views of the named corners
 # The flow's own loader knows only the slow and fast corners, and the hand-off needs typical too.
 proc read_handoff_liberty {corners slice_views} {

@@ -9,8 +9,8 @@ set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks gpu_clk]
 set_clock_uncertainty -hold 8 [get_clocks gpu_clk]
 
 # Shift mode
-# Hold scan_en high, because this mode times only the shift cycles of every chain
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held, so this mode times the shift paths, the capture paths at the shift period and scan_en itself
+# from its port to every scan-enable and clock-gate test-enable pin.
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -58,7 +58,9 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata[*] apb_pready apb
 
 # Resets
 # Each reset is asserted asynchronously and released through its own tbin_reset_sync, so the port gets a bound of
-# one period of its domain instead of a clocked budget, and no hold check.
+# one period of its domain instead of a clocked budget, and no hold check. The bound also covers the path through
+# the synchronizer's asynchronous clear and an AND gate to the ready and valid outputs, which the timer sees only
+# with the clear arcs enabled; the output delay of the port comes off the bound.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports gpu_rst_n]
 # Asynchronous assertion has no hold relation to gpu_clk.
 set_false_path -hold -from [get_ports gpu_rst_n]
@@ -66,8 +68,9 @@ set_false_path -hold -from [get_ports gpu_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports fab_rst_n]
 # Asynchronous assertion has no hold relation to fab_clk.
 set_false_path -hold -from [get_ports fab_rst_n]
-# presetn is released through the APB reset synchronizer; one gpu_clk period keeps it as tight as the other resets.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports presetn]
+# presetn is released through the APB reset synchronizer and clears apb_pready through it, so it is bounded by one
+# pclk period, which leaves the APB output's half period to the reset's path to apb_pready.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 # Asynchronous assertion has no hold relation to pclk.
 set_false_path -hold -from [get_ports presetn]
 

@@ -35,6 +35,7 @@ foreach clock {gpu_clk fab_clk pclk} {
   set_output_delay {*}$outside -min 0 [get_ports $outputs]
 }
 
-# scan_en is held by case analysis in the mode's own file and launches from the tester on gpu_clk
+# Time scan_en from the tester on gpu_clk
+# The functional mode holds it at 0. In shift it is free, and it must reach every scan-enable pin within the period.
 set_input_delay {*}[at_mean_arrival gpu_clk] -max [expr {$share * [get_property [get_clocks gpu_clk] period]}] [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival gpu_clk] -min 0 [get_ports scan_en]

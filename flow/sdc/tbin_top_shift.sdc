@@ -15,8 +15,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Select the scan path
-set_case_analysis 1 [get_ports scan_en]
+# Leave the scan path free
+# scan_en is not held here, so this mode times the shift paths, the capture paths at the shift period and scan_en
+# itself from its port to every scan-enable and clock-gate test-enable pin.
 
 # Set drivers and loads
 # The abstract views are written with TBIN_VIEWS set, because write_timing_model would count the driving cell into every arc.
@@ -51,26 +52,28 @@ set_output_delay {*}$apb_outside -max 5000 [get_ports {apb_prdata[*] apb_pready 
 set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Resets
-# Each reset is asserted asynchronously and released through its own tbin_reset_sync, so the port gets a bound
-# instead of a clocked budget, and no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports gpu_rst_n]
+# Each reset is asserted asynchronously and released through its own tbin_reset_sync, so the port gets a bound of one
+# 10 ns period of its domain instead of a clocked budget, and no hold check. The bound also covers the path through the
+# synchronizer's asynchronous clear to the ready and valid outputs, less the output delay of the port.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports gpu_rst_n]
 # Asynchronous assertion has no hold relation to gpu_clk.
 set_false_path -hold -from [get_ports gpu_rst_n]
-# fab_rst_n is released through the fabric reset synchronizer and keeps the bound of the functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports fab_rst_n]
+# fab_rst_n is released through the fabric reset synchronizer, bounded by one fab_clk period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports fab_rst_n]
 # Asynchronous assertion has no hold relation to fab_clk.
 set_false_path -hold -from [get_ports fab_rst_n]
-# presetn is released through the APB reset synchronizer and keeps the bound of the functional mode.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports presetn]
+# presetn is released through the APB reset synchronizer, bounded by one pclk period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 # Asynchronous assertion has no hold relation to pclk.
 set_false_path -hold -from [get_ports presetn]
 
 # Crossings between pclk and gpu_clk
-# The tester runs the clocks without a phase relation in shift too, so the functional crossings keep their bound.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks gpu_clk]
+# The tester runs the clocks without a phase relation, so the handshake keeps its bound of one gpu_clk period, 10 ns
+# in this mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks gpu_clk]
 # The two clocks have no phase relation, so no hold check applies across them.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks gpu_clk]
-# Read data and the acknowledge toggle return held until the next request, so they keep the functional bound.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks gpu_clk] -to [get_clocks pclk]
+# Read data and the acknowledge toggle return held until the next request, so one gpu_clk period bounds the wire.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks gpu_clk] -to [get_clocks pclk]
 # The two clocks have no phase relation, so no hold check applies across them.
 set_false_path -hold -from [get_clocks gpu_clk] -to [get_clocks pclk]

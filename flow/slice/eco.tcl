@@ -45,6 +45,11 @@ repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 15
 # Hold inside the slice reads a few ps worse in flat timing across the hierarchy than alone, so repair keeps 8 ps.
 repair_timing -hold -hold_margin 8
+
+# Repair shift hold with scan_en free
+# Routing every net again moves the scan connections and scan_en's tree as much as any other net.
+source flow/slice/scan_enable.tcl
+repair_timing -hold -hold_margin 8
 eco::buffer_slew_violators BUFx4_ASAP7_75t_R eco_slew
 
 # Legalize the new and resized cells and unroute every net

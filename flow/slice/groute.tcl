@@ -35,12 +35,12 @@ estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin 15
 repair_timing -hold -hold_margin 10
 
-# Repair shift hold with scan_en held high
-# Hold checks do not depend on the period, so the functional constraints with scan_en at 1 time the QN to SI paths
-# of the chains exactly as the shift mode does.
-set_case_analysis 1 [get_ports scan_en]
+# Repair shift hold with scan_en free
+# Hold checks do not depend on the period, so the functional constraints with scan_en free time the QN to SI paths
+# of the chains and scan_en's own paths exactly as the shift mode does. Their setup belongs to the 10 ns shift
+# period, so it is left out here.
+source flow/slice/scan_enable.tcl
 repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the repairs and reroute the nets that moved
 global_route -start_incremental

@@ -4,6 +4,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set liberty_dir $platform/lib/NLDM
 source $platform/liberty_suppressions.tcl
 
+# Time through the asynchronous set and clear arcs
+# The timer leaves them off by default, and the resets reach the ready and valid outputs only through them.
+sta::set_preset_clr_arcs_enabled 1
+
 # Read timing views for the slow corner, and the fast one where hold is repaired
 # The releases are named, because the kit ships a second, later fast-corner SIMPLE RVT file beside the first.
 # The SRAM has a single typical Liberty view, which serves every corner under the SDC's extra derate.

@@ -12,7 +12,8 @@ source flow/common/padding.tcl
 padding::apply
 
 # Time the shift mode on the built tree
-# Scan inputs are direct QN to SI connections, so only this mode, with scan_en held high, shows their hold paths.
+# Scan inputs are direct QN to SI connections, and scan_en is held low in functional mode, so only this mode shows
+# their hold paths and scan_en's.
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc flow/sdc/tbin_slice_shift.sdc

@@ -65,8 +65,8 @@ slice-cts: slice-place
 # Routing
 # The clock trunk is routed alone before the other nets, in one session for each pass.
 slice-route: slice-cts
-	$(call slice_stage,groute,$(SLICE_BUILD)/5_cts.odb flow/slice/groute.tcl flow/common/padding.tcl $(SLICE_COMMON) $(SLICE_SDC) \
-	  flow/sdc/tbin_slice_scan_off.sdc,6_1_groute.odb,slow fast)
+	$(call slice_stage,groute,$(SLICE_BUILD)/5_cts.odb flow/slice/groute.tcl flow/slice/scan_enable.tcl flow/common/padding.tcl \
+	  $(SLICE_COMMON) $(SLICE_SDC) flow/sdc/tbin_slice_scan_off.sdc,6_1_groute.odb,slow fast)
 	mkdir -p $(SLICE_BUILD)/logs && $(SLICE_STAGE) slice-trunk $(SLICE_STAMPS)/trunk \
 	  -in "$(SLICE_BUILD)/6_1_groute.odb $(SLICE_BUILD)/6_1_groute.guide flow/slice/trunk.tcl flow/common/trunk.tcl \
 	  flow/common/eco.tcl flow/slice/libraries.tcl" -out "$(SLICE_BUILD)/6_1_trunk.odb" -- sh -c '\
@@ -91,7 +91,8 @@ slice-final: slice-route
 
 # ECO on the routed database, then GDS
 slice-eco: slice-final
-	$(call slice_stage,eco,$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef flow/slice/eco.tcl flow/slice/write_stage.tcl flow/common/eco.tcl flow/common/padding.tcl \
+	$(call slice_stage,eco,$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef flow/slice/eco.tcl flow/slice/scan_enable.tcl \
+	  flow/slice/write_stage.tcl flow/common/eco.tcl flow/common/padding.tcl \
 	  flow/common/trunk.tcl flow/common/port_nets.tcl flow/common/fill.tcl $(SLICE_COMMON) $(SLICE_SDC) flow/sdc/tbin_slice_scan_off.sdc,6_eco_route.odb,\
 	  slow fast,\
 	  $(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS))

@@ -6,8 +6,8 @@ read_sdc flow/sdc/tbin_top_scan.sdc
 # Free the scan enable
 # Repair leaves a net under case analysis unbuffered, and scan_en reaches every scan flop and clock gate.
 unset_case_analysis [get_ports scan_en]
-# scan_en changes only while every clock runs at 10 ns, where sign-off's shift mode times its setup, so the
-# flow keeps only its hold check.
+# scan_en changes only while every clock runs at 10 ns, where the shift mode leaves it free and times its setup, so
+# the flow keeps only its hold check.
 set_false_path -setup -from [get_ports scan_en]
 # With the enable free, scan-in pins would be timed at functional rates, which shift never runs at.
 set_false_path -setup -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SI"]

@@ -2,6 +2,10 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
+# Time through the asynchronous set and clear arcs
+# The timer leaves them off by default, and the resets reach the ready and valid outputs only through them.
+sta::set_preset_clr_arcs_enabled 1
+
 # Read physical views
 proc read_top_lefs {} {
   global platform_dir

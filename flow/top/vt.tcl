@@ -22,7 +22,7 @@ report_worst_slack -min -digits 1
 # The ECO times its new nets without wires and then routes every net again, so top-route-10 left two hold
 # misses of 1 and 2 ps that only the extracted database shows. Hold is swapped to 5 ps, because the
 # project's extraction reads vias with less resistance than sign-off's.
-set swapped [eco::swap_vt_on_hold_paths 0.005]
+set swapped [eco::swap_vt_on_hold_paths 5]
 puts "vt: $swapped cells swapped to RVT"
 
 # Swap the drivers of the last slew misses to SLVT
@@ -33,6 +33,11 @@ puts "vt: $swapped cells swapped to RVT"
 set_max_transition 310 [current_design]
 set swapped [eco::swap_vt_on_slew]
 puts "vt: $swapped slew drivers swapped to SLVT"
+
+# Hold the SLVT share under the specification's limit of 25%
+# The clock tree, the repairs and the ECO pick SLVT cells freely, so cells with 30 ps of setup slack and outputs
+# under 250 ps of slew go back to LVT until the share is 24.5% or less.
+eco::hold_slvt_share 24.5 30 250
 report_check_types -max_slew -violators
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
