@@ -95,18 +95,19 @@ signoff-own-flat:
 
 signoff-own-rules:
 	@echo "signoff: the project's skew, trunk-layer and rule checks"
-	$(MAKE) -j1 -k OWN_CPUS=14 hierarchy-skew clock-trunk-layers own-timing-tests final-rules
+	$(MAKE) -j1 -k OWN_CPUS=14 hierarchy-skew clock-trunk-layers own-timing-tests final-rules top-rule-tests
 
 signoff-handoff:
 	@echo "signoff: the hand-off views"
-	$(MAKE) -j1 HANDOFF_CPUS=11 handoff
+	$(MAKE) -j1 HANDOFF_CPUS=11 handoff handoff-tests
 
-# Rule reports on the final databases: padding at both levels and the reserved M7 tracks at the top
-# (the clock-trunk layers are in own_timing.mk). Every report runs, and the target fails if any failed.
+# Rule reports on the final databases: padding and the SLVT share at both levels and the reserved M7 tracks at the
+# top (the clock-trunk layers are in own_timing.mk). Every report runs, and the target fails if any failed.
 final-rules:
 	@status=0; \
 	for entry in top_padding:$(BUILD)/tbin_slice/6_eco.odb top_padding:$(BUILD)/tbin_top/final.odb \
-	    top_reserved_tracks:$(BUILD)/tbin_top/final.odb; do \
+	    top_reserved_tracks:$(BUILD)/tbin_top/final.odb slvt_share:$(BUILD)/tbin_slice/6_eco.odb \
+	    slvt_share:$(BUILD)/tbin_top/final.odb; do \
 	  script=$${entry%%:*}; database=$${entry#*:}; \
 	  echo "final-rules: $$script on $$database"; \
 	  DATABASE=$$database openroad -no_init -no_splash -exit scripts/$$script.tcl > $$database.$$script.log 2>&1 || status=1; \

@@ -96,6 +96,22 @@ proc read_liberty_pins {path} {
   return [list $cell $pins]
 }
 
+# Read Liberty arcs: the related pins of each pin's timing groups {pin {related ...}}
+proc read_liberty_arcs {path} {
+  set arcs {}
+  set current ""
+  foreach line [split [read_text $path] \n] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> current]} {
+      continue
+    } elseif {[regexp {^\s*bus\s*\(} $line]} {
+      set current ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related] && $current ne ""} {
+      dict lappend arcs $current $related
+    }
+  }
+  return $arcs
+}
+
 # Read a netlist's module name and ports {name direction}, buses bit by bit
 proc read_netlist_ports {path} {
   set module ""
@@ -218,6 +234,16 @@ foreach level {tbin_slice tbin_top} {
       set pins [dict remove $pins $supply]
     }
     compare_pins $level.lef $signals ${level}_$corner.lib $pins
+
+    # Hold the resets' arcs through the synchronizers' asynchronous clear to the ready and valid outputs
+    if {$level eq "tbin_top"} {
+      set arcs [read_liberty_arcs $folder/${level}_$corner.lib]
+      foreach {reset output} {gpu_rst_n intake_ready gpu_rst_n resolve_ready gpu_rst_n list_valid presetn apb_pready} {
+        if {![dict exists $arcs $output] || $reset ni [dict get $arcs $output]} {
+          mismatch "${level}_$corner.lib has no arc from $reset to $output"
+        }
+      }
+    }
   }
 
   # Hold the netlists' ports to the abstract

@@ -46,7 +46,8 @@ if {$parasitics eq "placement"} {
 
 # Time through the asynchronous set and clear arcs
 # The timer leaves them off by default, and the resets reach the ready and valid outputs only through them.
-sta::set_preset_clr_arcs_enabled 1
+# PRESET_CLR_ARCS=0 keeps the default, so that the reset-path check is seen to fail without them.
+sta::set_preset_clr_arcs_enabled [expr {[info exists ::env(PRESET_CLR_ARCS)] ? $::env(PRESET_CLR_ARCS) : 1}]
 
 # Read the corner's libraries
 # The SRAM has a single typical view, which serves both corners under the derate set below.

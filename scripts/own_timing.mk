@@ -60,7 +60,8 @@ clock-trunk-layers:
 # Each script on a bad input
 # The timing and skew cases run on placement estimates, because a damaged database has unrouted nets. Each case
 # passes only when its script fails for the damage made: a setup miss, the latest clock in the delayed slice, and
-# a trunk segment on M3.
+# a trunk segment on M3. The reset-path case leaves the clear arcs off, and the scan_en case holds scan_en at 1 in
+# shift.
 OWN_TESTS := $(OWN_TIMING_BUILD)/tests
 OWN_TEST_SLICE_DATABASE ?= $(OWN_SLICE_DATABASE)
 own_fails = if $(1) > $(2) 2>&1; then echo "own-timing-tests: FAIL, $(3) passed its bad input"; exit 1; fi; \
@@ -74,6 +75,23 @@ own-timing-test-flat:
 	@$(call own_fails,env NETLISTS=$(OWN_TIMING_BUILD)/placement PARASITICS=placement MODE=func CORNER=slow \
 	  SDC_FILES="$(OWN_TESTS)/tbin_top_func_fast_clock.sdc flow/sdc/tbin_top_scan.sdc" $(OWN_STA) scripts/flat_timing.tcl,\
 	  $(OWN_TESTS)/fast_clock.log,flat_timing,FAIL. setup missed at slow)
+
+own-timing-test-reset-arcs:
+	@mkdir -p $(OWN_TESTS)
+	@echo "own-timing-tests: flat timing with the asynchronous clear arcs left off"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-hierarchy-inputs OWN_PARASITICS=placement
+	@$(call own_fails,env NETLISTS=$(OWN_TIMING_BUILD)/placement PARASITICS=placement MODE=func CORNER=slow \
+	  PRESET_CLR_ARCS=0 $(OWN_STA) scripts/flat_timing.tcl,\
+	  $(OWN_TESTS)/reset_arcs_off.log,flat_timing,FAIL. no path from gpu_rst_n to intake_ready is timed)
+
+own-timing-test-scan-en:
+	@mkdir -p $(OWN_TESTS)
+	@echo "own-timing-tests: flat timing in shift with scan_en held at 1"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-hierarchy-inputs OWN_PARASITICS=placement
+	@OUTPUT=$(OWN_TESTS)/tbin_top_shift_scan_en_held.sdc tclsh tests/cases/own_timing/scan_en_held_sdc.tcl
+	@$(call own_fails,env NETLISTS=$(OWN_TIMING_BUILD)/placement PARASITICS=placement MODE=shift CORNER=slow \
+	  SDC_FILES="$(OWN_TESTS)/tbin_top_shift_scan_en_held.sdc flow/sdc/tbin_top_scan.sdc" $(OWN_STA) scripts/flat_timing.tcl,\
+	  $(OWN_TESTS)/scan_en_held.log,flat_timing,FAIL. [0-9]+ of [0-9]+ scan-enable pins have no timed check)
 
 own-timing-test-skew:
 	@mkdir -p $(OWN_TESTS)/inputs
@@ -98,7 +116,9 @@ own-timing-test-layers:
 	$(call own_fails,env DATABASE=$(OWN_TESTS)/slice_trunk_on_m3.odb LOWEST_LAYER=M5 CLOCK_PORTS=gpu_clk \
 	  $(OWN_OPENROAD) scripts/clock_trunk_layers.tcl,$(OWN_TESTS)/trunk_on_m3.log,clock_trunk_layers,M3 +$$length )
 
-own-timing-tests: own-timing-test-flat own-timing-test-skew own-timing-test-layers
+own-timing-tests: own-timing-test-flat own-timing-test-reset-arcs own-timing-test-scan-en own-timing-test-skew \
+  own-timing-test-layers
 	@echo "own-timing-tests: PASS, every script failed its bad input"
 
-.PHONY: own-timing-tests own-timing-test-flat own-timing-test-skew own-timing-test-layers
+.PHONY: own-timing-tests own-timing-test-flat own-timing-test-reset-arcs own-timing-test-scan-en own-timing-test-skew \
+  own-timing-test-layers

@@ -93,7 +93,8 @@ handoff: handoff-slice handoff-top
 # Check on bad inputs
 # Each case damages a copy of one view or of the sign-off configuration, and the check must fail on it with the
 # mismatch that the case names.
-HANDOFF_TEST_CASES := flipped_direction renamed_slice_views other_mode_files whole_m7_obstructed missing_m7_strip
+HANDOFF_TEST_CASES := flipped_direction renamed_slice_views other_mode_files whole_m7_obstructed missing_m7_strip \
+  missing_reset_arc
 handoff-tests:
 	@mkdir -p $(HANDOFF_OUT)/tests
 	@for case in $(HANDOFF_TEST_CASES); do \

@@ -127,7 +127,7 @@ SLICE_CHECK = $(SLICE_PIN) openroad -threads 1 -no_init -no_splash -exit
 slice-ci: slice-place
 	CHECK_DATABASE=$(SLICE_BUILD)/4_place.odb $(SLICE_CHECK) scripts/slice_ci_checks.tcl
 	CHECK_DATABASE=$(SLICE_BUILD)/3_scan.odb $(SLICE_CHECK) scripts/slice_utilization.tcl
-	CHECK_DATABASE=$(SLICE_BUILD)/4_place.odb $(SLICE_CHECK) scripts/slice_slvt.tcl
+	DATABASE=$(SLICE_BUILD)/4_place.odb $(SLICE_CHECK) scripts/slvt_share.tcl
 	CHECK_DATABASE=$(SLICE_BUILD)/4_place.odb $(SLICE_CHECK) scripts/slice_scan_chains.tcl
 
 # Constraints and taps on the placed database

@@ -133,7 +133,7 @@ top-bumps: top-floorplan
 # Rule scripts on bad inputs
 # Each case damages the placed database in one way, and its script must report a miss on it.
 TOP_RULE_CASES := wide_channel:top_channels reserved_track:top_reserved_tracks missing_padding:top_padding \
-  grown_die:top_outline
+  grown_die:top_outline all_slvt:slvt_share
 top-rule-tests: top-place
 	@mkdir -p $(TOP_BUILD)/tests
 	@for entry in $(TOP_RULE_CASES); do \
