@@ -535,13 +535,14 @@ complete with the pending request's data.
      - live
      - pclk
      - Bit 0 ``GPU_READY``, the ``gpu_clk`` domain is out of reset. Bit 1 ``BUSY``, a primitive,
-       command or beat is in flight in the ``gpu_clk`` domain. Bits [31:2] read 0.
+       command or beat is in flight in the ``gpu_clk`` domain. Bits [31:2] read 0. ``BUSY``
+       reads 0 while the ``gpu_clk`` domain is in reset.
    * - 0x010
      - ``FORMAT_ERRORS``
      - RO
      - 0x00000000
      - gpu
-     - Primitives with reserved bits set or a negative depth, and resolves with tag 127.
+     - Primitives with reserved bits set or depth[31] = 1, and resolves with tag 127.
    * - 0x014
      - ``DROPPED``
      - RO
@@ -574,9 +575,10 @@ complete with the pending request's data.
      - Parity mismatches found.
 
 The counters are 32 bits wide and wrap. A primitive with a format error is still binned (key 0
-for a negative depth) and counts once in ``FORMAT_ERRORS`` even with both errors, and it also
+for depth[31] = 1) and counts once in ``FORMAT_ERRORS`` even with both errors, and it also
 counts in ``DROPPED`` if it is dropped. ``GPU_READY`` and ``BUSY`` pass through a synchronizer, so
-they lag the ``gpu_clk`` domain by 2 to 3 ``pclk`` cycles. ``BUSY`` is 1 while any stage of the
+they lag the ``gpu_clk`` domain by 2 to 3 ``pclk`` cycles. A ``STATUS`` read returns the levels
+that ``pclk`` holds in the first cycle of its access phase. ``BUSY`` is 1 while any stage of the
 top holds a primitive, command or beat, or any slice has commands or early flushes whose work
 has not ended.
 
@@ -617,7 +619,8 @@ The outcome of every access is as follows.
      - None.
 
 A read of a gpu register returns its value in one ``gpu_clk`` cycle during the access, held steady
-while it crosses. Every write returns ``apb_prdata`` = 0.
+while it crosses. Every write, and every access that ends with ``apb_pslverr`` = 1, returns
+``apb_prdata`` = 0.
 
 Resets at the ports
 ===================
@@ -655,8 +658,8 @@ through a synchronizer.
      - An access that starts in the first cycle after the release is held for about 2 ``pclk``
        cycles, until the slave leaves reset, and then completes normally.
    * - ``rst_n`` (slice)
-     - From the first ``gpu_clk`` edge with ``rst_n`` low, ``command_credit``, ``list_valid``
-       and the event outputs are 0 and ``command_valid`` is ignored.
+     - From the second ``gpu_clk`` edge with ``rst_n`` low, ``command_credit``, ``list_valid``
+       and the event outputs are 0, and ``command_valid`` is ignored from the first.
      - A command sent in the first cycle after an edge with ``rst_n`` high is taken. Every tile
        is empty and the slice holds 4 list credits.
 
@@ -724,8 +727,8 @@ resource. Where it says the order is free, any of the stated outcomes is correct
        Events from about 2 cycles before the clear takes effect may therefore be lost, and the
        order is free for them. Earlier events are cleared, and every later event is counted, also
        those counted before the write completes. An insert that its slice executes without waiting
-       is counted 10 edges after its primitive is accepted, so the clear removes the inserts of
-       the primitives accepted up to 9 edges before the write takes effect and keeps the later
+       is counted 9 edges after its primitive is accepted, so the clear removes the inserts of
+       the primitives accepted up to 8 edges before the write takes effect and keeps the later
        ones (run ``test=write_edge``).
    * - Counter read against events
      - The value is that of one ``gpu_clk`` cycle between the start and the end of the access.

@@ -381,7 +381,8 @@ A primitive accepted at edge E0 is in the front register after E0, the clip regi
 the block register after E2 and the distribute drop register after E3. The slice samples it at
 E4 and executes it two edges later, after its port and execute registers.
 
-The other cases take the following number of ``gpu_clk`` cycles in the slice's execute stage.
+The other cases take the following number of ``gpu_clk`` cycles in the slice's execute stage, at
+every ``OPEN_BUFFERS``.
 
 .. list-table::
    :header-rows: 1
@@ -393,12 +394,14 @@ The other cases take the following number of ``gpu_clk`` cycles in the slice's e
      - 1
    * - First insert to an empty tile
      - 2, the entry placed in the second
-   * - Miss to the chunk at the end of a chain, with a free buffer
+   * - Miss into the farthest bucket, whose chain is one chunk, with a free buffer
      - 7, then the hit
-   * - Each further header scanned or chunk walked
+   * - Each further header scanned, and each chunk whose lowest key the walk reads (every chunk
+       before the target, and the target unless it ends its chain)
      - 3 more
    * - Closing a buffer first
-     - About 4 more
+     - 3 more, and the command then starts again: 4 more for a first insert, 6 more for a miss
+       into the farthest bucket, 3 more for each further header scanned
    * - Resolve, slice port register to slice ``list_valid``
      - 5 (4 for an empty tile)
    * - Resolve, further beats
@@ -579,8 +582,8 @@ its own domain after two clock edges. Control state (valid bits, pointers, credi
 per-tile state, the free-chunk bitmap) takes a synchronous reset from the synchronizer output,
 because the ASAP7 scan flops have no asynchronous reset. Data registers take no reset. In the
 fabric stages only the two valid flops are reset. Each slice receives ``rst_n`` from a register
-driven by the top's ``gpu_clk`` reset synchronizer, so the slices enter and leave reset one
-cycle after the top. The header and entry SRAMs are not cleared, because the per-tile state
+driven by the top's ``gpu_clk`` reset synchronizer, and each slice registers it again at its
+port, so the slices enter and leave reset two cycles after the top. The header and entry SRAMs are not cleared, because the per-tile state
 marks every tile empty.
 
 The ready and valid outputs of the ``gpu_clk`` and ``pclk`` domains must not wait for a clock
@@ -592,7 +595,8 @@ from the east valid flop, because the fabric reset synchronizer sits at the west
 at the east port would put a path across the die. It falls at the first ``fab_clk`` edge of a
 fabric reset.
 
-The clock of a domain must run while its reset is low. The resets may be asserted and released
+The clock of a domain must run while its reset is low. ``pclk`` and ``fab_clk`` may stop between
+transfers. The resets may be asserted and released
 in any order. The table gives each reset's minimum length and what it does when it is asserted
 alone.
 
@@ -606,13 +610,13 @@ alone.
      - Effect when asserted alone
    * - ``gpu_rst_n``
      - 32 ``gpu_clk`` cycles and 4 ``pclk`` periods (40 ns)
-     - Two synchronizer edges, the slice reset register and one edge of synchronous reset. The
-       APB side must see ``GPU_READY`` fall and drop its request before the ``gpu_clk`` side
-       leaves reset.
+     - Two synchronizer edges, the slice reset and port registers and one edge of synchronous
+       reset. The APB side must see ``GPU_READY`` fall and drop its request before the
+       ``gpu_clk`` side leaves reset.
      - ``intake_ready``, ``resolve_ready`` and ``list_valid`` fall at once, and a list burst in
        progress ends without a beat with ``last``. Every binned entry, credit, FIFO and event
        counter clears, every tile is empty with its partial flag clear and the window origin
-       returns to 0. The slices follow one cycle later. ``intake_ready`` and
+       returns to 0. The slices follow two cycles later. ``intake_ready`` and
        ``resolve_ready`` rise 3 edges after the release. APB accesses to ``gpu_clk`` registers
        complete with an error and no effect. The fabric stages and the APB slave are not
        affected.
@@ -631,7 +635,7 @@ alone.
        after the release is held for about 2 ``pclk`` cycles and then served normally.
    * - ``rst_n`` (slice alone)
      - 4 ``gpu_clk`` cycles
-     - One edge of synchronous reset on every control flop, with margin.
+     - The port register and one edge of synchronous reset on every control flop, with margin.
      - Every tile of the slice is empty, the command FIFO is empty, the slice holds 4 list
        credits and the round-robin pointer is 0.
 
