@@ -559,7 +559,8 @@ Clocks
 
 The three clocks are asynchronous to each other, and no clock of the block is divided. Hold
 uncertainty is 8 ps on every clock. In the ``shift`` mode every clock runs at 10.0 ns with 300 ps
-of setup uncertainty and ``scan_en`` is 1. Setup is signed off at SS (0.63 V, 100 C) with 5% OCV,
+of setup uncertainty. ``scan_en`` is 0 in ``func`` and free in ``shift``, so that mode times the
+shift paths, the capture paths at 10 ns and ``scan_en`` itself. Setup is signed off at SS (0.63 V, 100 C) with 5% OCV,
 and hold at SS and FF, in both modes.
 
 Data crosses between domains only in ``tbin_apb``, through ``tbin_sync`` on a four-phase
@@ -1088,6 +1089,32 @@ the port paths, which count in the whole-design figure.
 
 The SRAM model is typical only (0.7 V, 25 C, 218 ps clock to output, 50 ps setup), so figures on
 SRAM paths are estimates at SS and FF.
+
+The resets reach four outputs without a clock edge, through the synchronizer's asynchronous clear
+and an AND gate (see Resets). Each reset is bounded by one period of its domain, 10 ns in
+``shift``, and a path to an output also gives up the output's delay outside. ``scan_en`` reaches
+every scan-enable and clock-gate test-enable pin with no register on the way, and must settle
+within the 10 ns shift period after the tester's 5 ns. These bounds hold at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Path
+     - Bound in ``func``
+     - Bound in ``shift``
+   * - ``gpu_rst_n`` to ``intake_ready`` and ``resolve_ready``
+     - 687.5 ps
+     - 5 ns
+   * - ``gpu_rst_n`` to ``list_valid``
+     - 750 ps
+     - 5 ns
+   * - ``presetn`` to ``apb_pready``
+     - 5 ns
+     - 5 ns
+   * - ``scan_en`` to every scan-enable pin, setup
+     - Held at 0
+     - 4.7 ns
 
 Insert compare array
 --------------------

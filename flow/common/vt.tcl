@@ -163,11 +163,11 @@ proc eco::hold_slvt_share {limit margin slew_bound} {
     incr total
     if {![regexp {^(.*_ASAP7_75t_)SL$} [$master getName] -> stem]} continue
     incr slvt
-    set cell [sta::db_inst_to_sta $inst]
+    set cell [sta::find_instance [$inst getName]]
     if {[eco::drives_clock $cell] || [get_lib_cells -quiet */${stem}L] eq ""} continue
     set slack [eco::cell_setup_slack $cell]
     if {$slack > $margin && [eco::cell_output_slew $cell] < $slew_bound} {
-      lappend candidates [list $slack [$inst getName] $stem]
+      lappend candidates [list $slack $cell $stem]
     }
   }
   set needed [expr {$slvt - int(floor($limit * $total / 100.0))}]
@@ -175,9 +175,9 @@ proc eco::hold_slvt_share {limit margin slew_bound} {
   set swapped 0
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     if {$swapped >= $needed} break
-    lassign $candidate slack name stem
-    if {[eco::cell_setup_slack [get_cells $name]] <= $margin} continue
-    replace_cell $name ${stem}L
+    lassign $candidate slack cell stem
+    if {[eco::cell_setup_slack $cell] <= $margin} continue
+    replace_cell $cell ${stem}L
     incr swapped
   }
   puts [format "eco: %d cells to LVT, SLVT share %.2f%%" $swapped [eco::slvt_share]]
