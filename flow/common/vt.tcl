@@ -14,8 +14,11 @@ proc eco::drives_clock {inst} {
 
 # Swap cells on the paths under the margin (ps) to another flavour, in rounds
 # A flavour of the same cell has the same footprint and pins, so the routed wires stay as they are and the
-# extracted parasitics still hold. The picker takes a path end and names its cells with their stems, the master
-# names without the flavour. Cells that drive a clock net keep their flavour, so the clock tree does not move.
+# extracted parasitics still hold. The timer drops the parasitics of a swapped cell's nets, though, so the
+# stage's eco::read_parasitics reads them again after each round; without that, 1,390 swaps on clean-4's
+# routed slice read -346.4 ps where the parasitics read again gave +11.6 ps. The picker takes a path end and
+# names its cells with their stems, the master names without the flavour. Cells that drive a clock net keep
+# their flavour, so the clock tree does not move.
 proc eco::swap_vt_in_rounds {delay margin picker flavour label} {
   set swapped 0
   for {set round 0} {$round < 10} {incr round} {
@@ -38,6 +41,7 @@ proc eco::swap_vt_in_rounds {delay margin picker flavour label} {
     puts "eco: $label round $round, [llength $path_ends] endpoints under $margin ps,\
       $round_swaps cells to ${flavour}VT"
     if {$round_swaps == 0} break
+    eco::read_parasitics
   }
   return $swapped
 }
@@ -145,42 +149,60 @@ proc eco::slvt_share {} {
 }
 
 # Swap SLVT data cells with the most setup slack to LVT until the share is under the limit
-# LVT has the same footprint and no limit, and a slower cell only adds hold slack. A cell is swapped only while
-# its own pins keep the setup margin (ps), read again after every swap, and its outputs stay under the slew bound
-# (ps), so the slew drivers swapped to SLVT keep their flavour. Drivers of clock nets keep theirs too.
+# LVT has the same footprint and no limit, and a slower cell only adds hold slack. Cells go in batches, those
+# with the most slack first, each over the setup margin (ps) with outputs under the slew bound (ps), so the slew
+# drivers swapped to SLVT keep their flavour. Drivers of clock nets keep theirs too. The parasitics are read
+# again after each batch, and a batch that takes the worst setup slack below where it started, or below the
+# margin where it started above, is swapped back and tried again at half the size.
 proc eco::hold_slvt_share {limit margin slew_bound} {
   set share [eco::slvt_share]
   puts [format "eco: SLVT share %.2f%% against %.2f%%" $share $limit]
-  if {$share <= $limit} {
-    return 0
-  }
-  set total 0
-  set slvt 0
-  set candidates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
-    incr total
-    if {![regexp {^(.*_ASAP7_75t_)SL$} [$master getName] -> stem]} continue
-    incr slvt
-    set cell [sta::find_instance [$inst getName]]
-    if {[eco::drives_clock $cell] || [get_lib_cells -quiet */${stem}L] eq ""} continue
-    set slack [eco::cell_setup_slack $cell]
-    if {$slack > $margin && [eco::cell_output_slew $cell] < $slew_bound} {
-      lappend candidates [list $slack $cell $stem]
-    }
-  }
-  set needed [expr {$slvt - int(floor($limit * $total / 100.0))}]
-  puts "eco: $slvt of $total cells SLVT, $needed to swap, [llength $candidates] with over $margin ps of setup slack"
+  set start_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set floor [expr {min($start_wns, $margin)}]
+  set batch_size 400
   set swapped 0
-  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-    if {$swapped >= $needed} break
-    lassign $candidate slack cell stem
-    if {[eco::cell_setup_slack $cell] <= $margin} continue
-    replace_cell $cell ${stem}L
-    incr swapped
+  while {$share > $limit && $batch_size >= 10} {
+    set total 0
+    set slvt 0
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE"} continue
+      incr total
+      if {![regexp {^(.*_ASAP7_75t_)SL$} [$master getName] -> stem]} continue
+      incr slvt
+      set cell [sta::find_instance [$inst getName]]
+      if {[eco::drives_clock $cell] || [get_lib_cells -quiet */${stem}L] eq ""} continue
+      set slack [eco::cell_setup_slack $cell]
+      if {$slack > $margin && [eco::cell_output_slew $cell] < $slew_bound} {
+        lappend candidates [list $slack $cell $stem]
+      }
+    }
+    set needed [expr {$slvt - int(floor($limit * $total / 100.0))}]
+    set batch [lrange [lsort -real -decreasing -index 0 $candidates] 0 [expr {min($needed, $batch_size) - 1}]]
+    puts "eco: $slvt of $total cells SLVT, $needed to swap, [llength $candidates] with over $margin ps of setup\
+      slack, a batch of [llength $batch]"
+    if {![llength $batch]} break
+    foreach candidate $batch {
+      lassign $candidate slack cell stem
+      replace_cell $cell ${stem}L
+    }
+    eco::read_parasitics
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$wns < $floor} {
+      puts [format "eco: the batch took setup to %.1f ps, under %.1f ps; swapped back" $wns $floor]
+      foreach candidate $batch {
+        lassign $candidate slack cell stem
+        replace_cell $cell ${stem}SL
+      }
+      eco::read_parasitics
+      set batch_size [expr {$batch_size / 2}]
+      continue
+    }
+    incr swapped [llength $batch]
+    set share [eco::slvt_share]
   }
-  puts [format "eco: %d cells to LVT, SLVT share %.2f%%" $swapped [eco::slvt_share]]
+  puts [format "eco: %d cells to LVT, SLVT share %.2f%%" $swapped $share]
   return $swapped
 }
 

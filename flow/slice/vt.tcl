@@ -12,10 +12,13 @@ read_sdc flow/sdc/tbin_slice_func.sdc
 read_sdc flow/sdc/tbin_slice_scan_off.sdc
 set_propagated_clock [all_clocks]
 
-# Time on the ECO's extracted parasitics
-foreach corner $corners {
-  read_spef -corner $corner $build/6_eco_route.spef
+# Time on the ECO's extracted parasitics, read again after each round of swaps
+proc eco::read_parasitics {} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::build/6_eco_route.spef
+  }
 }
+eco::read_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

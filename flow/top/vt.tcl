@@ -11,10 +11,13 @@ set ::clock_tree_built 1
 source flow/top/constraints.tcl
 set_propagated_clock [all_clocks]
 
-# Time on the ECO's extracted parasitics, read for each corner
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_eco.spef
+# Time on the ECO's extracted parasitics, read for each corner and again after each round of swaps
+proc eco::read_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build/6_eco.spef
+  }
 }
+eco::read_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -33,6 +36,7 @@ puts "vt: $swapped cells swapped to RVT"
 set_max_transition 310 [current_design]
 set swapped [eco::swap_vt_on_slew]
 puts "vt: $swapped slew drivers swapped to SLVT"
+eco::read_parasitics
 
 # Hold the SLVT share under the specification's limit of 25%
 # The clock tree, the repairs and the ECO pick SLVT cells freely, so cells with 30 ps of setup slack and outputs
