@@ -277,8 +277,8 @@ proc trunk::route_alone {nets guide_file trunk_guide_file windows drc_report {en
 # neighbouring trunk pin below the trunk layers (trunk-probe-4). The nets that did so, as many as have windows apart,
 # are routed alone again, with windows round their own pins only and the rest of the trunk fixed. The others wait
 # for the next pass. Each pass is a session of its own, because a second route in one session lacks pin access for
-# the nets that the first set aside (trunk-probe-3). Returns 0 when a net is left with violations, and the caller
-# then keeps the database of the pass before.
+# the nets that the first set aside (trunk-probe-3). Returns 0 when a net is left with violations or its metal
+# overlaps a kept net's, and the caller then keeps the database of the pass before.
 proc trunk::route_again {nets lowest reach_um guide_file trunk_guide_file windows drc_report end_iter} {
   set stray [trunk::stray_nets $nets $lowest $reach_um]
   if {![llength $stray]} {
@@ -294,7 +294,80 @@ proc trunk::route_again {nets lowest reach_um guide_file trunk_guide_file window
     [lmap net $again {$net getName}]"
   eco::destroy_wires $again
   set left [trunk::route_alone $again $guide_file $trunk_guide_file $windows $drc_report $end_iter route $kept]
-  return [expr {[llength $left] == 0}]
+  set overlaps [trunk::overlaps $again $kept]
+  foreach overlap $overlaps { puts "trunk: metal of $overlap" }
+  return [expr {[llength $left] == 0 && [llength $overlaps] == 0}]
+}
+
+# Metal rectangles of a net's wire {layer xl yl xh yh}, segments widened by half the layer's width
+proc trunk::metal_boxes {net} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set last ""
+  while {1} {
+    set code [$decoder next]
+    if {$code == $odb::dbWireDecoder_END_DECODE} break
+    if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set last ""
+    } elseif {$code in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$code == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set layer [$decoder getLayer]
+      if {$last eq ""} continue
+      lassign $last x y
+      foreach box [$via getBoxes] {
+        set box_layer [$box getTechLayer]
+        if {$box_layer eq "NULL" || [$box_layer getType] ne "ROUTING"} continue
+        lappend boxes [list [$box_layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    } elseif {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne "" && $point ne $last} {
+        set half [expr {[$layer getWidth] / 2}]
+        lassign $last x1 y1
+        lassign $point x2 y2
+        lappend boxes [list [$layer getName] [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+          [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+      }
+      set last $point
+    }
+  }
+  return $boxes
+}
+
+# Name the places where the metal of a routed net overlaps that of another net
+# The router took the rest of the trunk as fixed wire and still laid one rerouted net over a kept net's jog on
+# M4 in clean-4's slice, and reported no violation, so each later pass is held to this before it is kept.
+proc trunk::overlaps {nets others} {
+  set other_boxes {}
+  foreach net $others {
+    foreach box [trunk::metal_boxes $net] {
+      dict lappend other_boxes [lindex $box 0] [list [$net getName] {*}[lrange $box 1 end]]
+    }
+  }
+  set found {}
+  foreach net $nets {
+    foreach box [trunk::metal_boxes $net] {
+      lassign $box layer xl yl xh yh
+      if {![dict exists $other_boxes $layer]} continue
+      foreach other [dict get $other_boxes $layer] {
+        lassign $other name oxl oyl oxh oyh
+        if {$xl <= $oxh && $oxl <= $xh && $yl <= $oyh && $oyl <= $yh} {
+          lappend found [format "%s and %s on %s at %.3f %.3f um" [$net getName] $name $layer \
+            [ord::dbu_to_microns [expr {max($xl, $oxl)}]] [ord::dbu_to_microns [expr {max($yl, $oyl)}]]]
+        }
+      }
+    }
+  }
+  return $found
 }
 
 # Find the given nets among the sources of a violation report
