@@ -14,11 +14,11 @@ proc eco::drives_clock {inst} {
 
 # Swap cells on the paths under the margin (ps) to another flavour, in rounds
 # A flavour of the same cell has the same footprint and pins, so the routed wires stay as they are and the
-# extracted parasitics still hold. The timer drops the parasitics of a swapped cell's nets, though, so the
-# stage's eco::read_parasitics reads them again after each round; without that, 1,390 swaps on clean-4's
-# routed slice read -346.4 ps where the parasitics read again gave +11.6 ps. The picker takes a path end and
-# names its cells with their stems, the master names without the flavour. Cells that drive a clock net keep
-# their flavour, so the clock tree does not move.
+# extracted parasitics still hold. After many swaps the timer's worst slack goes stale, though: on clean-4's
+# routed slice, 1,390 swaps left every net annotated and the worst path at +8.3 ps, while worst_slack read
+# -370.5 ps. Reading the parasitics again updates the whole timing, so the stage's eco::read_parasitics runs
+# after each round. The picker takes a path end and names its cells with their stems, the master names
+# without the flavour. Cells that drive a clock net keep their flavour, so the clock tree does not move.
 proc eco::swap_vt_in_rounds {delay margin picker flavour label} {
   set swapped 0
   for {set round 0} {$round < 10} {incr round} {
