@@ -151,7 +151,8 @@ Every reset is active low, asserted asynchronously and released through a synchr
 domain. You can assert and release the resets in any order, but the clock of a domain must run
 while its reset is low. ``intake_ready``, ``resolve_ready``, ``list_valid`` and ``apb_pready``
 fall as soon as their reset falls. These are the only combinational paths from an input to an
-output. The minimum lengths below are copied from the Specification, section Resets, and the
+output. The top's Liberty views carry them as arcs from ``gpu_rst_n`` and ``presetn``, and the
+Specification, section Timing budgets, gives their bounds. The minimum lengths below are copied from the Specification, section Resets, and the
 Interface, section Resets at the ports, gives the cycle from which each port accepts transfers
 again.
 
@@ -171,8 +172,10 @@ from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 159 belong to the slices (sl
 20k to 20k+19) and chains 160 to 175 to the top. Each slice chain holds 282 or 283 flops (5,654
 a slice, slice-vt-1). In top-route-10, chains 160 to 162 hold 342 ``fab_clk``
 flops each, chains 163 to 174 hold 346 or 347 ``gpu_clk`` flops and chain 175 holds 78 ``pclk``
-flops. The reset synchronizer flops stay out of the chains. In the ``shift`` mode ``scan_en`` is
-1, every clock runs at 10.0 ns and every clock gate is open. The shift simulation of top-route-10's
+flops. The reset synchronizer flops stay out of the chains. The tester holds ``scan_en`` at 1
+while it shifts, with every clock at 10.0 ns, and every clock gate is then open. The ``shift``
+constraints leave ``scan_en`` free, so its paths to every scan-enable pin are timed within the
+10 ns period after the tester's 5 ns. The shift simulation of top-route-10's
 final netlist (``make shift-sim-top``) shifted through all 176 chains in 667 cycles at 10 ns.
 
 Views

@@ -4,13 +4,13 @@ tbin_slice,cell_area_um2,5827.01
 tbin_slice,core_area_um2,15217.5
 tbin_slice,die_area_um2,15757.6
 tbin_slice,excepted_endpoints,0
-tbin_slice,exceptions,2
+tbin_slice,exceptions,1
 tbin_slice,hold_slack_ns,0.005324
 tbin_slice,period_ns,1.25
 tbin_slice,power_mw,33.743
 tbin_slice,setup_slack_ns,0.011792
 tbin_slice,synth_cells,40995
-tbin_slice,timed_endpoints,23548
+tbin_slice,timed_endpoints,29217
 tbin_slice,wire_length_um,308081
 tbin_top,bench_inserts_per_cycle,4
 tbin_top,bench_inserts_per_cycle_rotation,4
