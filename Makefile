@@ -74,11 +74,14 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # runs to its end (-k). A group's sub-makes run one target at a time (-j1), so that its checks do not share its
 # core or race on inputs that two of them write. The netlists and parasitics that the flat timing and skew checks share are written
 # first, so that no two groups write them.
+# A failed sign-off of the slice stops none of the later groups, and the target fails at its end.
 signoff:
 	$(MAKE) -j2 -k signoff-slice-build top-synth
-	$(MAKE) -j2 -k signoff-slice-checks signoff-top-build
-	$(MAKE) OWN_CPUS=13 own-hierarchy-inputs
-	$(MAKE) -j5 -k signoff-top-checks signoff-own-function signoff-own-flat signoff-own-rules signoff-handoff
+	status=0; \
+	$(MAKE) -j2 -k signoff-slice-checks signoff-top-build || status=1; \
+	$(MAKE) OWN_CPUS=13 own-hierarchy-inputs || status=1; \
+	$(MAKE) -j5 -k signoff-top-checks signoff-own-function signoff-own-flat signoff-own-rules signoff-handoff || status=1; \
+	exit $$status
 
 signoff-top-checks:
 	signoff run signoff/tbin_top.toml --out $(SIGNOFF_OUT)/tbin_top
