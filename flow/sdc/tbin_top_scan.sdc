@@ -35,7 +35,14 @@ foreach clock {gpu_clk fab_clk pclk} {
   set_output_delay {*}$outside -min 0 [get_ports $outputs]
 }
 
-# Time scan_en from the tester on gpu_clk
+# Time scan_en from the tester on gpu_clk and pclk
 # The functional mode holds it at 0. In shift it is free, and it must reach every scan-enable pin within the period.
-set_input_delay {*}[at_mean_arrival gpu_clk] -max [expr {$share * [get_property [get_clocks gpu_clk] period]}] [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival gpu_clk] -min 0 [get_ports scan_en]
+# Launched on gpu_clk alone, the 79 pclk pins lose their hold check to the crossing's false hold path, so the
+# tester's launch is also given on pclk, whose paths to gpu_clk pins keep that false hold path. A launch on fab_clk
+# would put a hold check from fab_clk's early tree onto every gpu_clk pin, which no tester edge makes.
+foreach clock {gpu_clk pclk} {
+  set outside [at_mean_arrival $clock]
+  set budget [expr {$share * [get_property [get_clocks $clock] period]}]
+  set_input_delay {*}$outside -max $budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+}
