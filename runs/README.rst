@@ -563,6 +563,20 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 0 router violations; DRC and LVS pass
      - 5,828.7 (sign-off)
      - 0272bac
+   * - clean-4
+     - both
+     - ``make signoff`` on commit 0957675 from an empty build folder beside the locked limits:
+       reset arcs timed, ``scan_en`` free in ``shift``, SLVT share counted; slice SIGNOFF FAIL on
+       one trunk short from the third trunk pass and on recorded figures; top SIGNOFF FAIL on
+       ``levels`` and recorded figures only; flat ``shift`` leaves 79 ``pclk`` scan-enable pins
+       untimed; trunk below the layers: slice 2 segments, top 96
+     - +33.5 slice, +84.8 top (sign-off)
+     - 0
+     - +3.9 slice, +0.9 top (sign-off)
+     - 0
+     - slice: 1 short in sign-off's routing and LVS, router 0; top: 0, DRC and LVS pass
+     - 5,831.0 slice, 4,691.9 top (sign-off)
+     - 0272bac
 
 The slice RTL changed between its runs, so each row names the RTL it used. Rows that name a
 working tree ran on RTL between two commits.
