@@ -3,7 +3,7 @@ clean-4: make signoff with the reset arcs, scan_en and the SLVT share timed and 
 
 This run is ``make signoff HANDOFF_RUN=clean-4`` in a fresh clone of the repository beside the
 locked limits, with an empty build folder, started at 14:24 UTC on commit 847cd58. While the
-slice was at its global route the clone moved to commit 0957675, which changes no input of a
+slice's trunk was being routed the clone moved to commit 0957675, which changes no input of a
 stage that had run (it adds the own checks, the documents and a fix of the SLVT hold-down), so
 every stage ran with the files of 0957675. It is the first whole run with the trunk stage's later
 passes and with route stages on twelve threads. The commit enables the timer's asynchronous clear
