@@ -19,13 +19,13 @@ tbin_top,bench_resolve_latency_cycles,10
 tbin_top,cell_area_um2,4706.57
 tbin_top,core_area_um2,168628
 tbin_top,die_area_um2,168628
-tbin_top,excepted_endpoints,436
-tbin_top,exceptions,22
-tbin_top,hold_slack_ns,0.003231
-tbin_top,max_delays_ns,2.25
+tbin_top,excepted_endpoints,9042
+tbin_top,exceptions,21
+tbin_top,hold_slack_ns,0.000868
+tbin_top,max_delays_ns,12.25
 tbin_top,period_ns,1.25
 tbin_top,power_mw,288.014
-tbin_top,setup_slack_ns,0.041123
+tbin_top,setup_slack_ns,0.084827
 tbin_top,synth_cells,16224
-tbin_top,timed_endpoints,24270
+tbin_top,timed_endpoints,29599
 tbin_top,wire_length_um,779372
