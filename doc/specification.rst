@@ -1057,7 +1057,7 @@ timing script checks the boundary paths across both levels, hold at FF included,
 of up to 100 ps between a top register and a slice register counts fully against a short
 boundary path.
 
-The flat timing script on the extracted final databases of clean-4 gives the worst slack below.
+The flat timing script on the extracted final databases of clean-5 gives the worst slack below.
 It reports the whole design and the paths across the slice pins, and gives no separate figure for
 the port paths, which count in the whole-design figure.
 
@@ -1069,22 +1069,22 @@ the port paths, which count in the whole-design figure.
      - Whole design
      - Across the slice pins
    * - ``func``, setup at SS
-     - +37.7 ps
-     - +439.6 ps
+     - +35.6 ps
+     - +412.8 ps
    * - ``func``, hold at SS
-     - +7.0 ps
-     - +39.4 ps
+     - +7.6 ps
+     - +42.2 ps
    * - ``func``, hold at FF
-     - +0.9 ps
+     - +3.7 ps
      - +3.7 ps
    * - ``shift``, setup at SS
-     - +749.6 ps
-     - +749.6 ps
+     - +763.6 ps
+     - +763.6 ps
    * - ``shift``, hold at SS
-     - +7.0 ps
-     - +39.4 ps
+     - +7.6 ps
+     - +42.2 ps
    * - ``shift``, hold at FF
-     - +0.9 ps
+     - +3.7 ps
      - +3.7 ps
 
 The SRAM model is typical only (0.7 V, 25 C, 218 ps clock to output, 50 ps setup), so figures on
@@ -1221,8 +1221,8 @@ tracks.
 Dynamic power is reduced by clock gating on the wide register banks. Leakage is bounded by the
 SLVT share, at most 25% of the cells at each level, while LVT is free. The VT stage of each
 level swaps SLVT cells with setup slack back to LVT when the share passes 24.5%, and
-``make final-rules`` counts it on both final databases: 15.59% in the slice and 14.76% at the top
-in clean-4. Sign-off takes the power
+``make final-rules`` counts it on both final databases: 15.45% in the slice and 14.76% at the top
+in clean-5. Sign-off takes the power
 at TT on the routed netlist, with the activity of one bench run and without glitches. The slice
 uses ``test=order`` and the top ``test=workload``.
 

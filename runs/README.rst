@@ -578,6 +578,21 @@ of each run stands beside this table, and the pictures are in ``pictures``.
      - 5,831.0 slice, 4,691.9 top (sign-off)
      - 0272bac
 
+   * - clean-5
+     - both
+     - ``make signoff`` started on commit ab9dcc6 in a clone whose build folder held clean-4's
+       results (slice stages to global route up to date), signed off on f68f41b: the trunk
+       overlap guard kept the slice's second pass, ``scan_en`` launched on ``pclk`` too; SIGNOFF
+       PASS at both levels; every own check passes but the trunk layers (slice 7 segments, top
+       101)
+     - +31.4 slice, +85.8 top (sign-off)
+     - 0
+     - +5.9 slice, +5.3 top (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass at both levels
+     - 5,830.9 slice, 4,701.4 top (sign-off)
+     - 0272bac
+
 The slice RTL changed between its runs, so each row names the RTL it used. Rows that name a
 working tree ran on RTL between two commits.
 
