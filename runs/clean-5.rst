@@ -41,7 +41,7 @@ The slice's sign-off passed at 23:37::
     SIGNOFF PASS tbin_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Setup is +31.4 ps and hold +5.9 ps at FF, ``shift`` setup +1,150.8 ps at SS with ``scan_en``
-free, static IR drop 0.40% (VDD) and 0.46% (VSS). The short of clean-4 is gone with the third
+free, static IR drop 0.40% (VDD) and 0.46% (VSS). The short of clean-4 is gone with the refused third
 pass. The price is on the trunk layers: the four nets that the third pass would have mended keep
 their M4 jogs, so the slice has 7 segments (1.356 um) below M5 beyond pin access, against 2
 (0.657 um) in clean-4.
@@ -50,7 +50,7 @@ Top
 ---
 
 The top's floorplan to global route took 16 minutes (23:13 to 23:29). The trunk stage took 57
-minutes: 217 trunk nets alone, then 74 stray nets with 32 routed again, then 51 with 25 routed
+minutes: 217 trunk nets alone, then 74 stray nets with 32 routed again, then 52 with 25 routed
 again, and the overlap guard found nothing in either later pass. The detailed route took 80
 minutes (15,300 ... 0 violations). The ECO (82 minutes) read the ``gpu_clk`` registers at slow
 from 407.0 to 502.2 ps and raised the gates to 427.2 ps with 20 gate delay buffers, repaired 690
